@@ -33,14 +33,17 @@ export PLACE_DENSITY ?= 0.55
 export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.08
 
-# Global route capacity taken off Metal2 to Metal5
-export ROUTE_ADJUSTMENT ?= 0.3
+# Global route capacity taken off Metal2, Metal3, Metal4 and Metal5. The lower layers keep more back for the
+# detailed router, which spends most of its time on crowded Metal2 and Metal3 pin access. With 0.65 and 0.5 the
+# router still had overflow after 64 extra iterations.
+export ROUTE_ADJUSTMENT ?= 0.5 0.4 0.15 0.15
 
 # The flow times and repairs the functional mode, in which the scan paths between registers are timed too.
 # The final timing reports both modes.
 export FLOW_SDC ?= constraints/func.sdc
 export SHIFT_SDC ?= constraints/shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SDC_FILES := $(FLOW_SDC) constraints/environment.sdc
 
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit
@@ -80,14 +83,14 @@ VARS_floorplan = $(CORE_SITES) $(CORE_ROWS) $(UTILIZATION) $(GROWTH)
 INPUTS_floorplan = $(SETUP) flow/plan.tcl flow/floorplan.tcl
 INPUTS_pdn = $(SETUP) flow/pdn.tcl
 VARS_place = $(PLACE_DENSITY) $(FLOW_SDC)
-INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(SDC_FILES)
+INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(FLOW_SDC_FILES)
 VARS_cts = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN)
-INPUTS_cts = $(SETUP) flow/cts.tcl $(SDC_FILES)
+INPUTS_cts = $(SETUP) flow/cts.tcl $(FLOW_SDC_FILES)
 VARS_grt = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
-INPUTS_grt = $(SETUP) flow/grt.tcl $(SDC_FILES)
+INPUTS_grt = $(SETUP) flow/grt.tcl $(FLOW_SDC_FILES)
 INPUTS_route = $(SETUP) flow/route.tcl
 VARS_final = $(FLOW_SDC) $(SHIFT_SDC)
-INPUTS_final = $(SETUP) flow/final.tcl flow/final_timing.tcl $(SDC_FILES)
+INPUTS_final = $(SETUP) flow/extract.tcl flow/final.tcl flow/final_timing.tcl $(SDC_FILES)
 INPUTS_gds = flow/gds.py flow/layout_image.py
 INPUTS_check_flow = $(SETUP) flow/plan.tcl flow/check_flow.tcl $(SDC_FILES)
 VARS_check_floorplan = $(VARS_floorplan)
@@ -129,9 +132,14 @@ $(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt.digest
 $(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(STAMPS)/route.digest
 	$(call TIME,route) $(OPENROAD) -log $(LOG)/route.log flow/route.tcl > $(LOG)/route.out
 
-# Fill, the final database, DEF and netlist, then the timing of both modes on extracted parasitics
+# Repair on extracted parasitics, fill, the final database, DEF and netlist, then the timing of both modes on
+# extracted parasitics. Extraction runs in sessions of its own, because it drops the router's patches.
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(STAMPS)/final.digest
+	$(call TIME,extract_route) env EXTRACT_STAGE=5_route \
+	  $(OPENROAD) -log $(LOG)/extract_route.log flow/extract.tcl > $(LOG)/extract_route.out
 	$(call TIME,final) $(OPENROAD) -log $(LOG)/final.log flow/final.tcl > $(LOG)/final.out
+	$(call TIME,extract_final) env EXTRACT_STAGE=6_final \
+	  $(OPENROAD) -log $(LOG)/extract_final.log flow/extract.tcl > $(LOG)/extract_final.out
 	$(call TIME,final_func) env TIMING_SDC=$(FLOW_SDC) \
 	  $(OPENROAD) -log $(LOG)/final_func.log flow/final_timing.tcl > $(LOG)/final_func.out
 	$(call TIME,final_shift) env TIMING_SDC=$(SHIFT_SDC) \

@@ -260,8 +260,11 @@ estimate_parasitics -placement
 report_stage 4_cts_leaves
 step_done late_leaves
 
-# Timing repair at both corners
+# Timing repair at both corners. Routes around the SRAM stacks run far longer than placement estimates, and a
+# small gate on one of them took 2 ns at global route, so nets over 500 um get repeaters here already (at global
+# route every repeater reroutes its net, which took too long).
 repair_electrical
+repair_design -max_wire_length 500
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 step_done repair_setup
 repair_hold $::env(HOLD_MARGIN)

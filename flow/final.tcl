@@ -1,6 +1,98 @@
-# Fill, the final database, DEF and netlist, then parasitics for the timing runs
+# Repair on extracted parasitics with an incremental route, fill, then the final database, DEF and netlist
 source flow/setup.tcl
-load_stage $build/5_route.odb 0
+load_stage $build/5_route.odb 1 1
+# The stage runs alone, so its router takes the whole allowance of 8 threads
+set_thread_count 8
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route_$corner.spef
+}
+set block [ord::get_db_block]
+
+# Pins and places of every net, to find the nets that the repair touches
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# Routed timing
+# Extraction found slew and setup misses that global route had not shown. The router took a few nets between
+# the persistence channels round the SRAM stacks where global route had passed over them, and a small gate took
+# 2.8 ns on one. They are repaired here, and only the nets whose pins changed or moved are routed again.
+report_stage 6_final_routed
+set before [net_shapes]
+foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+global_route -start_incremental
+
+# Repair can't rebuffer a routed net, so a strong buffer goes after every driver whose output slews over 0.6 ns
+# at the slow corner (the SRAM inputs' limit)
+set long_nets 0
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > 0.6} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -buffer_name long_net_buffer_$long_nets \
+      -net_name long_net_$long_nets
+    incr long_nets
+  }
+}
+puts "long nets buffered: $long_nets"
+repair_electrical
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_hold 0.03
+
+# Scan inputs
+# Hold from a scan input to the first register of its chain is timed in shift mode only, which the functional
+# repair does not see. Each scan input gets a delay cell after its port buffer (0.06 ns were missing).
+set delays 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set net [[[$iterm getInst] findITerm X] getNet]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [$net getName]] -buffer_name scan_in_delay_$delays \
+      -net_name scan_in_delay_$delays
+    incr delays
+  }
+}
+detailed_placement
+check_placement -verbose
+set after [net_shapes]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "nets routed again: $rerouted"
+global_route -end_incremental
+detailed_route -output_drc $reports/6_final_drc.rpt -droute_end_iter 64 -verbose 1
+set round 0
+while {[check_antennas] && $round < 2} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $reports/6_final_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
+}
+set antenna_nets [check_antennas -report_file $reports/6_final_antennas.txt]
+step_done repair
 
 # Fill
 # The kit's decap cells break the Metal1 spacing rule beside some cells, so the rows get plain fill only.
@@ -14,15 +106,10 @@ step_done fill
 save_stage 6_final
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
-report_design_area
+set out [open $reports/6_final.txt w]
+puts $out "router violations [drt::detailed_route_num_drvs]"
+puts $out "antenna nets $antenna_nets"
+puts $out "nets routed again after repair $rerouted"
+close $out
 report_plan_utilization $reports/6_final_util.txt
 step_done write
-
-# Parasitics by the kit's extraction rules, with the capacitance spread of each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
-dict for {corner scale} $wire_cap_scale {
-  exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $build/6_final.spef > $build/6_final_$corner.spef
-}
-step_done extraction

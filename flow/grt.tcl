@@ -4,8 +4,10 @@ load_stage $build/4_cts.odb 1 1
 set_dont_use $dont_use_cells
 
 # Global route
-# Every layer keeps 30% of its tracks back for the detailed router. A route with any overflow stops the flow.
-set_global_routing_layer_adjustment Metal2-Metal5 $::env(ROUTE_ADJUSTMENT)
+# A route with any overflow stops the flow
+foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set congestion_report $reports/5_grt_congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
 step_done global_route
@@ -13,11 +15,8 @@ step_done global_route
 estimate_parasitics -global_routing
 report_stage 5_grt_routed
 
-# Electrical and timing repair on routed parasitics, each followed by legalization and an incremental route.
-# Routes around the SRAM stacks run far longer than placement estimated, and a small gate on one of them took
-# 2 ns, so nets over 500 um get repeaters too.
+# Electrical and timing repair on routed parasitics, each followed by legalization and an incremental route
 repair_electrical
-repair_design -max_wire_length 500
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

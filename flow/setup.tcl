@@ -165,9 +165,10 @@ proc repair_electrical {{buffer_inputs 0}} {
   set_case_analysis 0 $ports
 }
 
-# Hold repair may use the shortest delay cell, which is kept out of everything else. The longer ones (1 ns at
-# the slow corner for sd3) landed on shared input paths and cost more setup than the hold they bought.
-set delay_cells {sg13g2_dlygate4sd1_1}
+# Hold repair may use the two shorter delay cells, which are kept out of everything else. The SRAM inputs need
+# up to 0.85 ns of hold, which sd1 alone could not reach. The longest (sd3, 1 ns at the slow corner) landed on
+# shared input paths and cost more setup than the hold it bought.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 
 proc repair_hold {margin} {
   global delay_cells

@@ -82,13 +82,14 @@ power-sources: $(POWER_ODB)
 	  --out signoff/desman_rtsa.power.toml
 	signoff validate signoff/desman_rtsa.toml
 
-# The whole sign-off run and the project's own netlist simulations on the final layout. Every step runs, and
-# the target fails if any of them failed.
+# The whole sign-off run, the project's own netlist simulations and the layout figures on the final layout.
+# Every step runs, and the target fails if any of them failed.
 SIGNOFF_OUT := build/signoff/desman_rtsa-base
 SIM_ODB ?= $(BUILD)/6_final.odb
 SIM_CHAINS ?= $(BUILD)/scan_chains.json
+SIM_SPEF ?= $(BUILD)/6_final
 SIMS := $(VIEWS)/sims
-SIM_STEPS := scan_shift xcheck trigger_latency
+SIM_STEPS := scan_shift xcheck trigger_latency layout_figures
 RUN_STEP = step() { name=$$1; shift; if "$$@" > $(VIEW_LOG)/$$name.log 2>&1; then status=pass; \
   else status=FAIL; failed=$$((failed + 1)); fi; \
   printf '%-16s %-4s | %s\n' $$name $$status "$$(tail -n 1 $(VIEW_LOG)/$$name.log)"; }; failed=0
@@ -96,6 +97,8 @@ STEP_scan_shift = python3 scripts/scan_shift.py $(SIM_ODB) $(SIM_CHAINS) \
   --build $(SIMS)/scan_shift
 STEP_xcheck = python3 scripts/xcheck.py $(SIM_ODB) --build $(SIMS)/xcheck
 STEP_trigger_latency = python3 scripts/trigger_latency.py $(SIM_ODB) --build $(SIMS)/trigger_latency
+STEP_layout_figures = env FIGURES_ODB=$(SIM_ODB) FIGURES_SPEF=$(SIM_SPEF) \
+  FIGURES_REPORT=$(SIMS)/layout_figures/layout_figures.txt $(OPENROAD) scripts/layout_figures.tcl
 
 signoff: $(BUILD)/6_final.gds $(SIM_ODB)
 	@mkdir -p $(VIEW_LOG)
