@@ -24,9 +24,10 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     netlist = sim.netlist(args.netlist, args.build)
-    sim.dut_ports(netlist, "desman_rtsa", os.path.join(args.build, "dut_ports.vh"))
+    bench = os.path.join(sim.HERE, "xcheck_tb.sv")
+    sim.dut_ports(netlist, "desman_rtsa", os.path.join(args.build, "dut_ports.vh"), bench)
     sources = sim.combinational_models(args.build) + sim.SRAM_MODELS
-    sources += [netlist, os.path.join(sim.HERE, "xcheck_tb.sv")]
+    sources += [netlist, bench]
     plusargs = [f"+fault={args.fault}"] if args.fault else []
     output, compile_time, run_time = sim.icarus(sources, "xcheck_tb", args.build, "xcheck", plusargs=plusargs,
                                                 includes=[args.build])

@@ -32,6 +32,20 @@ The base revision is not signed off. The flow has reached global routing, and th
 | bench coverage | 90% lines and branches | 100% and 100% | bench |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (seed 0) | bench |
 
+## Own checks
+
+Four scripts of our own run beside sign-off in `make sims` and `make signoff`. The simulations take a netlist or
+an OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault` option plants a bad input, and
+the check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-bus, are in
+the run record "Own checks on the clock-tree database" in `runs/`.
+
+| script | checks | seen to fail with |
+|---|---|---|
+| `scripts/scan_shift.py` | shift through all eight chains, and every scan flop at its place in the chain description | `--fault swap` (two flops of chain 0 swapped in the description), `--fault cut` (scan input of a flop in chain 3 tied low) |
+| `scripts/xcheck.py` | no control output unknown after both resets (four-state simulation) | `--fault no_reset` (resets unknown and never released), `--fault x_input` (`ahb_hsel` and `ahb_htrans` unknown) |
+| `scripts/trigger_latency.py` | 6 cycles from the FFT output register to the trigger pin (bound 7) | `--fault late_trigger` (one more flop ahead of the pin), `--fault no_violation` (a mask that no bin violates) |
+| `scripts/layout_figures.tcl` | utilization, clock insertion and skew at the port registers from the routed database | the placed database, which has no clock tree (in the record) |
+
 ## Layout of the repository
 
 | folder | contents |
