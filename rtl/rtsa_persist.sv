@@ -98,6 +98,7 @@ module rtsa_persist (
     logic       access_valid;
     logic       access_s2;
     logic       access_s3;
+    logic       access_s4;
     logic       inflight_s6;
     logic       inflight_s7;
     logic       inflight_s8;
@@ -117,6 +118,7 @@ module rtsa_persist (
             access_valid <= 1'b0;
             access_s2 <= 1'b0;
             access_s3 <= 1'b0;
+            access_s4 <= 1'b0;
             count_ack <= 1'b0;
             inflight_s6 <= 1'b0;
             inflight_s7 <= 1'b0;
@@ -136,7 +138,8 @@ module rtsa_persist (
             access_valid <= count_req;
             access_s2 <= access_valid;
             access_s3 <= access_s2;
-            count_ack <= access_s3;
+            access_s4 <= access_s3;
+            count_ack <= access_s4;
 
             inflight_s6 <= bin_valid;
             inflight_s7 <= inflight_s6;
@@ -204,6 +207,12 @@ module rtsa_persist (
         );
     end
 
-    assign count_rdata = bank_rdata[access_addr[10:8]];
+    // Read data
+    // The banks sit far from the registers, so the selected word is registered here before it travels.
+    always_ff @(posedge clk) begin
+        if (access_s4) begin
+            count_rdata <= bank_rdata[access_addr[10:8]];
+        end
+    end
 
 endmodule
