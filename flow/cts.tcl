@@ -1,5 +1,6 @@
 # Clock trees for clk_core and hclk, then setup and hold repair at both corners
 source flow/setup.tcl
+source flow/eco.tcl
 load_stage $build/3_place.odb
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -269,6 +270,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 step_done repair_setup
 repair_hold $::env(HOLD_MARGIN)
 step_done repair_hold
+
+# Fanout of the clock nets and slew of the tie nets
+split_clock_fanout 8
+split_slow_ties 0.3
+step_done fanout_and_ties
 
 # Legal rows
 detailed_placement

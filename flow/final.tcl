@@ -1,5 +1,6 @@
 # Repair on extracted parasitics with an incremental route, fill, then the final database, DEF and netlist
 source flow/setup.tcl
+source flow/eco.tcl
 load_stage $build/5_route.odb 1 1
 # The stage runs alone, so its router takes the whole allowance of 8 threads
 set_thread_count 8
@@ -38,12 +39,15 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTE_ADJUSTMENT) 
 global_route
 global_route -start_incremental
 
-# Repair can't rebuffer a routed net, so a strong buffer goes after every driver whose output slews over 0.6 ns
-# at the slow corner (the SRAM inputs' limit)
+# Tie nets first, so that no buffer lands behind a tie cell
+split_slow_ties 0.3
+
+# Repair can't rebuffer a routed net, so a strong buffer goes after every driver whose output slews over 0.5 ns
+# at the slow corner (the SRAM data inputs allow 0.6)
 set long_nets 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > 0.6} {
+  if {[string is double -strict $slew] && $slew > 0.5} {
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -buffer_name long_net_buffer_$long_nets \
       -net_name long_net_$long_nets
     incr long_nets
@@ -69,6 +73,7 @@ foreach bterm [$block getBTerms] {
     incr delays
   }
 }
+split_clock_fanout 8
 detailed_placement
 check_placement -verbose
 set after [net_shapes]
