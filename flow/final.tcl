@@ -42,20 +42,27 @@ global_route -start_incremental
 # Tie nets first, so that no buffer lands behind a tie cell
 split_slow_ties 0.3
 
-# Repair can't rebuffer a routed net, so a strong buffer goes after every driver whose output slews over 0.5 ns
-# at the slow corner (the SRAM data inputs allow 0.6)
+# Repair can't rebuffer a routed net (makeBufferedNet fails and the pass never ends), so a strong buffer goes
+# after every driver that slews over 1.0 ns at the slow corner, and after every driver of an SRAM input over 0.5 ns
+# (the SRAM data inputs allow 0.6). The first are the few nets that the router took far round the SRAM stacks:
+# one small gate took 3.6 ns on such a net in route-t12-bus.
 set long_nets 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > 0.5} {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -buffer_name long_net_buffer_$long_nets \
-      -net_name long_net_$long_nets
+  if {![string is double -strict $slew] || $slew <= 0.5} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set memory_loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+  set memory_loads [lmap load $memory_loads {expr {[get_property [get_cells -of_objects $load] is_memory] ? $load : [continue]}}]
+  if {$slew > 1.0 || [llength $memory_loads]} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name long_net_buffer_$long_nets -net_name long_net_$long_nets
     incr long_nets
   }
 }
 puts "long nets buffered: $long_nets"
 repair_electrical
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_passes 200
 repair_hold 0.03
 
 # Scan inputs

@@ -116,8 +116,11 @@ if {[info exists ::env(FIGURES_CORNER)]} {
       set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
       set low [tcl::mathfunc::min {*}$registers]
       set high [tcl::mathfunc::max {*}$registers]
+      # Port budgets count from the mean arrival of all the clock's registers
+      set block_mean [mean_clock_arrival $clock]
       dict set figures clocks $clock [dict create registers [llength $registers] mean $mean min $low max $high \
-        deviation [expr {max($high - $mean, $mean - $low)}] srams $srams]
+        deviation [expr {max($high - $mean, $mean - $low)}] srams $srams block_mean $block_mean \
+        offset [expr {max($high - $block_mean, $block_mean - $low)}]]
     }
   }
   set out [open [file rootname $report]_$corner.dict w]
@@ -191,8 +194,8 @@ foreach corner $corners {
   lappend notes "$corner corner parasitics: [dict get $figures parasitics]"
   dict for {clock values} [dict get $figures clocks] {
     dict with values {
-      lappend rows [format "%-9s %-5s %9d %7.3f %7.3f %7.3f %7.3f %9.3f" $clock $corner $registers $mean $min $max \
-        [expr {$max - $min}] $deviation]
+      lappend rows [format "%-9s %-5s %9d %7.3f %7.3f %7.3f %7.3f %9.3f %10.3f %9.3f" $clock $corner $registers $mean \
+        $min $max [expr {$max - $min}] $deviation $block_mean $offset]
       if {$max - $min > [lindex $widest 0]} {
         set widest [list [expr {$max - $min}] "$clock $corner"]
       }
@@ -207,7 +210,8 @@ foreach corner $corners {
 }
 unset ::env(FIGURES_CORNER)
 lappend lines "" {*}$notes "" "Clock arrival at the port registers (late, propagated, ns)" \
-  [format "%-9s %-5s %9s %7s %7s %7s %7s %9s" clock corner registers mean min max spread deviation] {*}$rows
+  [format "%-9s %-5s %9s %7s %7s %7s %7s %9s %10s %9s" clock corner registers mean min max spread deviation \
+    "all mean" "off all"] {*}$rows
 if {[llength $sram_rows]} {
   lappend lines "" "SRAM clock pins on port paths (late, propagated, ns, deviation from the register mean)" \
     [format "%-9s %-5s %9s %7s %7s %9s" clock corner pins min max deviation] {*}$sram_rows
