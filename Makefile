@@ -19,10 +19,11 @@ export RTL_FILES := $(shell python3 -c 'import glob, json; \
 # Synthesis targets the core clock
 export CLOCK_PERIOD_PS ?= 7142
 
-# Core outline in sites (0.48 um) and rows (3.78 um). Until RTL freeze it is "auto": sized at floorplan for
-# UTILIZATION once the tree and repair have added GROWTH percent to the cells
-export CORE_SITES ?= auto
-export CORE_ROWS ?= auto
+# Core outline in sites (0.48 um) and rows (3.78 um), frozen at RTL freeze from the routed base netlist
+# (scripts/outline.py on final-t12-count). With "auto" the floorplan sizes the core for UTILIZATION once the tree
+# and repair have added GROWTH percent to the cells, as every run before the freeze did.
+export CORE_SITES ?= 4608
+export CORE_ROWS ?= 366
 export UTILIZATION ?= 52
 export GROWTH ?= 12
 
@@ -90,7 +91,7 @@ VARS_grt = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
 INPUTS_grt = $(SETUP) flow/grt.tcl $(FLOW_SDC_FILES)
 INPUTS_route = $(SETUP) flow/route.tcl
 VARS_final = $(FLOW_SDC) $(SHIFT_SDC)
-INPUTS_final = $(SETUP) flow/eco.tcl flow/extract.tcl flow/final.tcl flow/final_timing.tcl $(SDC_FILES)
+INPUTS_final = $(SETUP) flow/eco.tcl flow/extract.tcl flow/final.tcl flow/eco_final.tcl flow/final_timing.tcl $(SDC_FILES)
 INPUTS_gds = flow/gds.py flow/layout_image.py
 INPUTS_check_flow = $(SETUP) flow/plan.tcl flow/check_flow.tcl $(SDC_FILES)
 VARS_check_floorplan = $(VARS_floorplan)
@@ -132,14 +133,18 @@ $(BUILD)/5_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt.digest
 $(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(STAMPS)/route.digest
 	$(call TIME,route) $(OPENROAD) -log $(LOG)/route.log flow/route.tcl > $(LOG)/route.out
 
-# Repair on extracted parasitics, fill, the final database, DEF and netlist, then the timing of both modes on
-# extracted parasitics. Extraction runs in sessions of its own, because it drops the router's patches.
+# Repair on extracted parasitics, fill, the final database, DEF and netlist, then an ECO on the extracted final
+# database (port-register clocks, SRAM input slew) and the timing of both modes on extracted parasitics.
+# Extraction runs in sessions of its own, because it drops the router's patches.
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(STAMPS)/final.digest
 	$(call TIME,extract_route) env EXTRACT_STAGE=5_route \
 	  $(OPENROAD) -log $(LOG)/extract_route.log flow/extract.tcl > $(LOG)/extract_route.out
 	$(call TIME,final) $(OPENROAD) -log $(LOG)/final.log flow/final.tcl > $(LOG)/final.out
 	$(call TIME,extract_final) env EXTRACT_STAGE=6_final \
 	  $(OPENROAD) -log $(LOG)/extract_final.log flow/extract.tcl > $(LOG)/extract_final.out
+	$(call TIME,eco) $(OPENROAD) -log $(LOG)/eco.log flow/eco_final.tcl > $(LOG)/eco.out
+	$(call TIME,extract_eco) env EXTRACT_STAGE=6_final \
+	  $(OPENROAD) -log $(LOG)/extract_eco.log flow/extract.tcl > $(LOG)/extract_eco.out
 	$(call TIME,final_func) env TIMING_SDC=$(FLOW_SDC) \
 	  $(OPENROAD) -log $(LOG)/final_func.log flow/final_timing.tcl > $(LOG)/final_func.out
 	$(call TIME,final_shift) env TIMING_SDC=$(SHIFT_SDC) \

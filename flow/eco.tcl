@@ -98,7 +98,7 @@ proc split_slow_ties {limit} {
     $inst setLocation $x $y
     foreach iterm [lrange $loads 1 end] {
       set tie [odb::dbInst_create $block $master "tie_split_$ties"]
-      set tie_net [odb::dbNet_create $block "tie_split_$ties"]
+      set tie_net [odb::dbNet_create $block "tie_split_net_$ties"]
       [$tie findITerm $port] connect $tie_net
       $iterm disconnect
       $iterm connect $tie_net

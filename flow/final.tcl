@@ -45,7 +45,7 @@ split_slow_ties 0.3
 # Repair can't rebuffer a routed net (makeBufferedNet fails and the pass never ends), so a strong buffer goes
 # after every driver that slews over 1.0 ns at the slow corner, and after every driver of an SRAM input over 0.5 ns
 # (the SRAM data inputs allow 0.6). The first are the few nets that the router took far round the SRAM stacks:
-# one small gate took 3.6 ns on such a net in route-t12-bus.
+# one small gate took 3.6 ns on such a net in route-t12-sdc.
 set long_nets 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slew [get_property $pin slew_max]
@@ -76,7 +76,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     set net [[[$iterm getInst] findITerm X] getNet]
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [$net getName]] -buffer_name scan_in_delay_$delays \
-      -net_name scan_in_delay_$delays
+      -net_name scan_in_delayed_$delays
     incr delays
   }
 }
