@@ -12,14 +12,31 @@ Outline
 -------
 
 Utilization is counted as standard-cell area (fill, decap and taps aside) over the core area left after the
-macros. The target is 52% on the base netlist. Before RTL freeze the floorplan step sizes the core from the cell
-area it finds after synthesis and scan replacement, adds 12% for the clock tree and repair, and keeps an aspect
+macros. The target is 52% on the base netlist. Until RTL freeze the floorplan step sized the core from the cell
+area it found after synthesis and scan replacement, added 12% for the clock tree and repair, and kept an aspect
 ratio of 1.6:1 in whole sites (0.48 um) and rows (3.78 um). The die adds 20.16 um on the left and right and 22.68
 um at the top and bottom, so that the core stays on the site and row grid.
 
-For the first full netlist (``TWIDDLE_WIDTH`` = 14, about 866,700 um2 of cells at placement) this gave a core of
-4,577 sites by 364 rows, 2,196.96 x 1,375.92 um. The placed utilization was 48.6%, and 52.3% after the clock tree
-and repair. The outline is fixed at RTL freeze from the routed base netlist.
+The RTL is frozen, and the outline is fixed from the routed base netlist (run final-t12-count). Its standard
+cells, antenna diodes included, cover 946,112 um2 in 55,371 cells, and the 16 macros cover 1,238,236 um2. At 52%
+the core needs 946,112 / 0.52 + 1,238,236 = 3,057,682 um2, which at 1.6:1 is 2,211.8 um wide and 1,382.4 um
+tall. In whole sites and rows that is:
+
+=============  ===============================  ==================
+item           size                             area
+=============  ===============================  ==================
+core           4,608 sites x 366 rows,          3,060,036 um2
+               2,211.84 x 1,383.48 um
+die            2,252.16 x 1,428.84 um           3,217,976 um2
+free core      after the macros                 1,821,800 um2
+=============  ===============================  ==================
+
+The base netlist then sits at 51.9%. The drop adds about 2,500 cells. At the base's mean cell area (17.1 um2)
+that is 42,700 um2 and gives 54.3% in the same outline, or 54.6% with the 12% that the tree and repair add. Both
+lie below the planned 56%, so the frozen outline leaves the drop about two points of margin. The numbers come
+from ``scripts/outline.py`` on the layout figures of final-t12-count, and ``CORE_SITES`` and ``CORE_ROWS`` in the
+Makefile hold the result. Every earlier run used the automatic outline (4,564 sites by 363 rows for the frozen
+netlist), which ``make CORE_SITES=auto CORE_ROWS=auto`` restores.
 
 Macros
 ------
@@ -74,11 +91,25 @@ TopMetal2 is left to the chip. Signals route on Metal2 to Metal5.
 Clocks
 ------
 
-``clk_core`` and ``hclk`` each get their own tree, with at most 8 loads on any buffer because of the kit's fanout
-limit. The SRAM clock pins hang on the register tree, so the macros and the flops that take their read data see
-nearly the same arrival. Each unit's clock gate (``sg13g2_slgcp_1`` behind ``rtsa_clock_gate``) sits inside the
-tree, and ``scan_en`` drives its test enable. After the tree is built the constraints are read again, so the port
-budgets count from the mean clock arrival, and setup and hold are repaired at the slow and fast corners together.
+``clk_core`` and ``hclk`` each get their own tree, with at most 8 loads on any buffer or gate because of the
+kit's fanout limit, clock nets included. Each unit's clock gate (``sg13g2_slgcp_1`` behind ``rtsa_clock_gate``)
+is copied before the tree is built, one copy beside every group of at most 8 of its registers, so the gates sit at
+the ends of the tree and ``scan_en`` drives their test enables. The tree builder then balances the gated branches
+against the free-running one with a chain of ``sg13g2_buf_8`` at the root of the free-running branch. The result is
+an insertion delay of about 3.3 to 3.8 ns at the slow corner (1.4 to 1.8 ns at the fast corner), which is long but
+costs little because the port budgets and the SRAM clocks count from the registers' mean arrival.
+
+The SRAM clock pins leave the clock net before the tree is built. Afterwards each SRAM gets a buffer of the leaf
+kind, driven from the nearest tree net that clocks it 0.3 ns ahead of the registers' mean at the slow corner,
+which gives the read data (5.0 to 5.3 ns) a little more time and reduces the hold fixes on the SRAM inputs.
+Leaf buffers whose registers arrive more than 0.15 ns after the median move up their branch. Clock nets over the
+fanout limit get a copy of their driver beside the extra loads.
+
+After the tree the constraints are read again, so that the port budgets count from the mean clock arrival, and
+setup and hold are repaired at the slow and fast corners together. Sign-off holds the registers on port paths to
+within 500 ps of the mean. The free-running branch reaches the east edge late (up to 0.9 ns after the mean at the
+slow corner), so the ECO at the end of the flow regroups the port registers that lie more than 0.2 ns off the mean
+under buffers of their own, fed from tree nets that arrive 0.15 to 0.45 ns ahead of the mean.
 
 Timing budgets
 --------------

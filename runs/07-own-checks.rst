@@ -1,7 +1,7 @@
 Own checks on the clock-tree database
 =====================================
 
-The three netlist simulations ran on cts-t12-bus, the clock-tree database of the netlist with whole bus ports
+The three netlist simulations ran on cts-t12-sdc, the clock-tree database of the netlist with whole bus ports
 (54,099 cells), with the chains of the last stitching (eight chains, 7,057 scan flops). Each script wrote its own
 netlist from the database and built its models in a folder of its own. The runs were single-threaded Icarus
 jobs, at most four at a time. All three pass::
@@ -54,7 +54,7 @@ placement, and on the placed database, which has no clock tree and must fail::
     FAIL layout figures: utilization 45.7% is outside 50% to 54% (and 4 more)
 
 The four further findings on the placed database say that the clock ports drive the register clock pins
-themselves (1,229 for clk_core and 111 for hclk) at both corners. On cts-t12-bus the port registers of clk_core
+themselves (1,229 for clk_core and 111 for hclk) at both corners. On cts-t12-sdc the port registers of clk_core
 arrive at 3.418 to 3.895 ns at the slow corner (mean 3.713 ns) and at 1.494 to 1.805 ns at the fast corner, and
 those of hclk within 14 ps of 0.685 ns. A missing SPEF for a required corner also fails. The script has not yet
 run on a routed database with extracted parasitics.

@@ -19,3 +19,13 @@ run did not reach that stage.
    8, place-t12-bus, global placement, -0.454, -1.882, -, -, -, "891,809", Window select and far events
    9, place-t12-reg, global placement, -0.142, -0.207, -, -, -, -, Window select and far events
    10, place-t12-sdc, global placement, -0.055, -0.107, -, -, -, -, Window select and far events
+   11, cts-t12-sdc, clock tree, -0.013, -0.019, +0.060, -, -, "927,115", First full pass
+   12, grt-t12-sdc, global routing, -0.200, -1.571, +0.070, 0, -, "936,865", First full pass
+   13, route-t12-sdc, detailed routing, -2.150, -35.456, +0.033, 0, 0, -, First full pass
+   14, final-t12-sdc, GDS and sign-off, +0.034, 0.000, +0.032, 0, 0, "942,690", First full pass
+   15, place-t12-count, global placement, -0.391, -0.485, -, -, -, -, Base run and the final ECO
+   16, cts-t12-count, clock tree, +0.080, 0.000, +0.079, -, -, "926,460", Base run and the final ECO
+   17, grt-t12-count, global routing, -0.211, -0.575, +0.040, 0, -, "937,707", Base run and the final ECO
+   18, route-t12-count, detailed routing, -3.286, -28.626, +0.006, 0, 0, -, Base run and the final ECO
+   19, final-t12-count, final repair, -0.830, -0.830, -0.059, 0, 0, "944,990", Base run and the final ECO
+   20, eco-t12-count, GDS and sign-off, -0.011, -0.011, +0.035, 0, 0, "946,112", Base run and the final ECO
