@@ -52,5 +52,18 @@ it runs is read shifted (``detailed_route -vererbose``). Scripts are not edited 
 Sign-off
 --------
 
-The whole run of ``signoff run signoff/desman_rtsa.toml --record`` on this database is summarized in the README,
-and ``signoff/pending`` lists every miss with its figure. ``runs/signoff.csv`` holds its figures.
+The whole run (``signoff run signoff/desman_rtsa.toml -j 8 --record``, 62 minutes, of which DRC took most) ended::
+
+    SIGNOFF FAIL desman_rtsa-base (not signed off): 27 passed; failed: clocks; open: electrical
+    fail port_skew/func/slow_1p08V_125C/clk_core: 0.67733 ns (at most 0.5), u_capture.sample_reg[28]/CLK at 3.81,
+      mean 3.132; 3 of 107 port registers over
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_capture.u_buf2.u_macro/A_DIN[22] 0.6013 ns (at most 0.5952)
+
+Slack passed in both modes at all three corners (setup +0.179 ns, hold +0.033 ns), as did DRC, LVS, routing,
+antenna, grid, IR (0.14% static drop), equivalence, crossings, gate simulation, power (33.9 mW), coverage and
+mutants. The ECO brought the port skew from 0.692 ns (11 registers over) to 0.677 ns (3 over) and the clock slew at
+the typical corner from 187 ps to 148 ps. The three registers left are capture sample registers behind the capture
+unit's clock gate, which the ECO leaves alone because it moves only registers of the free-running tree. The SRAM
+input was 0.61 ns in the flow's timing and was listed before the run; the clocks row was added after it, so the
+verdict is FAIL rather than OPEN. Both stand in ``signoff/pending``. ``runs/eco-t12-count-signoff.txt`` holds the
+run's verdict lines.
