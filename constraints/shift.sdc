@@ -37,8 +37,10 @@ set_output_delay {*}$bus_clock -max 10.0 $bus_outputs
 set_output_delay {*}$bus_clock -min 0.0 $bus_outputs
 
 # Bus and core domains
-# Shift moves scan data only. The one scan path from hclk into clk_core passes the lockup latch, which holds its
-# bit for half a cycle, and the functional inputs across the domains are deselected while scan_en is high. The
-# two trees are not balanced against each other (hclk arrives about 3 ns before clk_core), so hold from hclk
-# into clk_core is not judged here. Setup across the domains stays timed.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+# Shift moves scan data only, and the one scan path from hclk into clk_core passes the lockup latch, whose hold is
+# judged here. With scan_en high every scan flop loads its scan input, but the kit's scan flops check hold on D
+# whatever the enable, and the two trees are not balanced against each other (hclk arrives about 3 ns before
+# clk_core). The functional paths from hclk into the D pins of the core registers that take bus data (the
+# register file and the request synchronizer) carry nothing in shift, so only their hold is not judged here.
+set bus_data_pins [get_pins {u_regs.*_reg*/D u_bridge.u_request_sync.stage1_reg/D}]
+set_false_path -hold -from [get_clocks hclk] -to $bus_data_pins

@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 # Clock gates
 # A gate with many registers gets a tree of its own, which the tree builder balances against the free branches
 # only coarsely (register arrivals spread over 1.1 ns at the slow corner). Each gate is cloned instead, one copy
-# beside every group of at most 8 of its registers, so that the gates are the leaves of their tree and need no
-# buffers below them.
+# beside every group of at most 8 of its registers, and the copies are leaves of the main tree. The gate is a
+# size-1 cell whose output would slew about 0.2 ns into eight clock pins, so each copy drives its group through
+# one buffer placed with it. The tree builder is given the root nets alone and builds nothing below a copy.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gate_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set gates [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $gate_master ? $inst : [continue]}}]
 set clones 0
 foreach gate $gates {
@@ -23,30 +25,37 @@ foreach gate $gates {
     }
   }
   set copy $gate
-  set net $output
   foreach group [place_groups $sinks 8] {
     if {$copy eq ""} {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$clones"]
-      set net [odb::dbNet_create $block "[$output getName]_clone_$clones"]
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      [$copy findITerm GCLK] connect $net
+      set copy_net [odb::dbNet_create $block "[$output getName]_clone_$clones"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
       incr clones
     }
+    set buffer [odb::dbInst_create $block $gate_buffer "[$copy getName]_buffer"]
+    set net [odb::dbNet_create $block "[[[$copy findITerm GCLK] getNet] getName]_buffered"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$copy findITerm GCLK] getNet]
+    [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
     foreach sink $group {
       lassign $sink iterm x y
-      if {[$iterm getNet] ne $net} {
-        $iterm disconnect
-        $iterm connect $net
-      }
+      $iterm disconnect
+      $iterm connect $net
       incr sum_x $x
       incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $copy setPlacementStatus PLACED
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    foreach inst [list $copy $buffer] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
     set copy ""
   }
 }
@@ -72,10 +81,15 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
-  -balance_levels -apply_ndr none -repair_clock_nets
+# Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most. The tree
+# builder takes the gate copies for macros, which it clusters by 4 over the whole core unless told otherwise, so
+# they get the registers' clustering.
+# Buffers every 200 um took the path from the port to a leaf from 13 buffers to 9 and the median register
+# arrival at the slow corner from 3.28 to 2.93 ns; every 300 um left the port registers at the far ends 0.9 ns late.
+clock_tree_synthesis -clk_nets {clk_core hclk} -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -macro_clustering_size 8 -macro_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -apply_ndr none -repair_clock_nets
 step_done clock_tree_synthesis
 
 # Clock net of a tree buffer's input, followed up through buffers to the port; empty behind a clock gate
@@ -265,7 +279,7 @@ step_done late_leaves
 # small gate on one of them took 2 ns at global route, so nets over 500 um get repeaters here already (at global
 # route every repeater reroutes its net, which took too long).
 repair_electrical
-repair_design -max_wire_length 500
+repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 step_done repair_setup
 repair_hold $::env(HOLD_MARGIN)

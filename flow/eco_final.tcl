@@ -68,8 +68,8 @@ global_route -allow_congestion
 global_route -start_incremental
 
 # SRAM inputs
-# A few SRAM data pins still slew just over their 0.6 ns limit at the end of long routes. Each gets a buf_4 of its
-# own beside the pin.
+# A few SRAM data pins can still slew near their 0.6 ns limit at the end of long routes. Each over 0.5 ns gets a
+# buf_4 of its own beside the pin.
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > 0.55} {
+    if {[string is double -strict $slew] && $slew > 0.5} {
       lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name sram_input_buffer_$sram_buffers -net_name sram_input_$sram_buffers
@@ -293,7 +293,8 @@ foreach name $hold_cells {
 }
 puts "hold cells made plain buffers between the inputs and the moved registers: [llength $hold_cells]"
 
-# Hold and setup after the edits
+# Slew, hold and setup after the edits
+repair_electrical
 repair_hold 0.03
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_passes 200
 

@@ -155,13 +155,16 @@ proc step_done {label} {
 
 # Scan enable and test mode are held by case analysis in either mode, so port buffering and electrical repair
 # would pass their nets by. They are released for the repair only (the flow's SDC holds them at 0).
+# The SRAM inputs allow 0.595 ns of slew and their outputs 64 fF, and routes round the SRAM stacks later add to
+# both (0.601 ns at one data input of eco-t12-count). Repair therefore aims 20% under every slew limit and 15%
+# under every capacitance limit. The cells' own limits (2.5 ns, 300 fF) are far from what the nets need.
 proc repair_electrical {{buffer_inputs 0}} {
   set ports [get_ports {scan_en test_mode}]
   unset_case_analysis $ports
   if {$buffer_inputs} {
     buffer_ports
   }
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 15
   set_case_analysis 0 $ports
 }
 

@@ -103,7 +103,7 @@ STEP_layout_figures = env FIGURES_ODB=$(SIM_ODB) FIGURES_SPEF=$(SIM_SPEF) \
 signoff: $(BUILD)/6_final.gds $(SIM_ODB)
 	@mkdir -p $(VIEW_LOG)
 	@$(RUN_STEP); \
-	step signoff signoff run signoff/desman_rtsa.toml -j 4 --out $(SIGNOFF_OUT); \
+	step signoff signoff run signoff/desman_rtsa.toml -j 8 --out $(SIGNOFF_OUT); \
 	$(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
 	test $$failed -eq 0
 

@@ -235,7 +235,9 @@ module rtsa_capture (
         write_addr <= {write_half[2], write_offset};
     end
 
-    always_ff @(posedge gated_clk) begin
+    // The sample register takes the IQ port and stays on the free-running clock, as every port register does
+    // (design review DR1), so that its clock arrives with the rest of the port registers.
+    always_ff @(posedge clk) begin
         sample <= s_iq_tdata;
     end
 

@@ -67,3 +67,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_spectrum_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 3218000
