@@ -28,9 +28,9 @@ proc net_shapes {} {
 }
 
 # Routed timing
-# Extraction found slew and setup misses that global route had not shown. The router took a few nets between
-# the persistence channels round the SRAM stacks where global route had passed over them, and a small gate took
-# 2.8 ns on one. They are repaired here, and only the nets whose pins changed or moved are routed again.
+# Extraction can still find slew and setup misses that global route did not show, on the long nets that run
+# between the channels of one SRAM stack. They are repaired here, and only the nets whose pins changed or moved
+# are routed again.
 report_stage 6_final_routed
 set before [net_shapes]
 foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTE_ADJUSTMENT) {
@@ -44,8 +44,9 @@ split_slow_ties 0.3
 
 # Repair can't rebuffer a routed net (makeBufferedNet fails and the pass never ends), so a strong buffer goes
 # after every driver that slews over 1.0 ns at the slow corner, and after every driver of an SRAM input over 0.5 ns
-# (the SRAM data inputs allow 0.6). The first are the few nets that the router took far round the SRAM stacks:
-# one small gate took 3.6 ns on such a net in route-t12-sdc.
+# (the SRAM data inputs allow 0.6). The first are long nets between the channels of an SRAM stack, which global
+# route estimated at half their capacitance before its Metal5 figure was corrected (one small gate took 3.6 ns on
+# such a net in route-t12-sdc).
 set long_nets 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slew [get_property $pin slew_max]

@@ -33,8 +33,14 @@ proc read_timing {} {
 # same spread here.
 set wire_cap_scale {slow 1.12 fast 0.88}
 
+# The platform's Metal5 capacitance is less than half of what extraction finds on this block, where Metal5 runs
+# as dense buses along the SRAM channels (0.212 fF/um extracted against 0.096 estimated at the slow corner on the
+# long nets of route-t12-count). Global route then passed nets at half their capacitance, and setup fell by 3 ns
+# after detailed routing. Metal3 to Metal5 take the values fitted to that extraction, before the corner spread.
+set layer_capacitance {Metal3 1.59e-4 Metal4 1.85e-4 Metal5 1.9e-4}
+
 proc set_parasitics {} {
-  global wire_cap_scale
+  global wire_cap_scale layer_capacitance
   set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   source $rc_file
   set handle [open $rc_file]
@@ -43,6 +49,9 @@ proc set_parasitics {} {
   foreach line $lines {
     dict for {corner scale} $wire_cap_scale {
       if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+        if {[dict exists $layer_capacitance $layer]} {
+          set farads [dict get $layer_capacitance $layer]
+        }
         set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
       } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
         set_wire_rc -corner $corner $kind -resistance $ohms -capacitance [expr {$farads * $scale}]
