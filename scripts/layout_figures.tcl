@@ -86,8 +86,14 @@ if {[info exists ::env(FIGURES_CORNER)]} {
         lappend cells {*}[get_fanin -to $outputs -flat -only_cells -startpoints_only]
       }
       set clock_pins {}
+      set every {}
       foreach pin [all_registers -clock $clock -clock_pins] {
-        dict lappend clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+        set cell [get_cells -of_objects $pin]
+        dict lappend clock_pins [get_full_name $cell] $pin
+        set arrival [get_property $pin arrival_max_rise]
+        if {![get_property $cell is_memory] && [string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend every $arrival
+        }
       }
       set registers {}
       set srams {}
@@ -120,7 +126,8 @@ if {[info exists ::env(FIGURES_CORNER)]} {
       set block_mean [mean_clock_arrival $clock]
       dict set figures clocks $clock [dict create registers [llength $registers] mean $mean min $low max $high \
         deviation [expr {max($high - $mean, $mean - $low)}] srams $srams block_mean $block_mean \
-        offset [expr {max($high - $block_mean, $block_mean - $low)}]]
+        offset [expr {max($high - $block_mean, $block_mean - $low)}] every_count [llength $every] \
+        every_min [tcl::mathfunc::min {*}$every] every_max [tcl::mathfunc::max {*}$every]]
     }
   }
   set out [open [file rootname $report]_$corner.dict w]
@@ -176,6 +183,7 @@ if {[file exists $odb]} {
 # Corner sessions
 set notes {}
 set rows {}
+set every_rows {}
 set sram_rows {}
 set widest {0.0 ""}
 foreach corner $corners {
@@ -196,6 +204,8 @@ foreach corner $corners {
     dict with values {
       lappend rows [format "%-9s %-5s %9d %7.3f %7.3f %7.3f %7.3f %9.3f %10.3f %9.3f" $clock $corner $registers $mean \
         $min $max [expr {$max - $min}] $deviation $block_mean $offset]
+      lappend every_rows [format "%-9s %-5s %9d %7.3f %7.3f %7.3f %7.3f" $clock $corner $every_count $block_mean \
+        $every_min $every_max [expr {$every_max - $every_min}]]
       if {$max - $min > [lindex $widest 0]} {
         set widest [list [expr {$max - $min}] "$clock $corner"]
       }
@@ -212,6 +222,8 @@ unset ::env(FIGURES_CORNER)
 lappend lines "" {*}$notes "" "Clock arrival at the port registers (late, propagated, ns)" \
   [format "%-9s %-5s %9s %7s %7s %7s %7s %9s %10s %9s" clock corner registers mean min max spread deviation \
     "all mean" "off all"] {*}$rows
+lappend lines "" "Clock arrival at all registers, SRAMs aside (late, propagated, ns; the mean is sign-off's, midway between early and late)" \
+  [format "%-9s %-5s %9s %7s %7s %7s %7s" clock corner registers mean min max spread] {*}$every_rows
 if {[llength $sram_rows]} {
   lappend lines "" "SRAM clock pins on port paths (late, propagated, ns, deviation from the register mean)" \
     [format "%-9s %-5s %9s %7s %7s %9s" clock corner pins min max deviation] {*}$sram_rows
