@@ -132,3 +132,62 @@ Eight chains are stitched by placement after global placement. Seven hold only `
 holds every ``hclk`` flop, then a lockup latch (``sg13g2_dllrq_1``, open while the hclk clock is low), then
 ``clk_core`` flops. Each synchronizer's first stage is followed directly by its second stage, and no chain ends on
 a first stage. The chains are balanced within one flop (876 or 877 flops in the first stitched placement).
+
+Comparing revisions
+-------------------
+
+The base and the drop must share the outline, the pins and the macro placement. ``scripts/compare_floorplans.tcl``
+reads two databases and compares them item by item:
+
+.. code-block:: sh
+
+   env FLOORPLAN_A=build/flow/6_final.odb FLOORPLAN_B=build/drop/6_final.odb REPORT=build/compare/floorplans.txt \
+     openroad -no_init -exit scripts/compare_floorplans.tcl
+
+=====================  ===============  ==========================================================
+item                   matched by       compared
+=====================  ===============  ==========================================================
+outline                die and core     corner coordinates
+rows                   name             site, origin, orientation, site count and spacing, direction
+block pins             name             layer, corners, width and height of every shape
+macros                 instance name    master, origin, orientation
+=====================  ===============  ==========================================================
+
+Coordinates are compared in um to three decimals, which is one database unit (1 nm). Supply pins are block pins
+too, so the TopMetal1 straps of VDD and VSS are compared shape by shape. Standard cells, halos, blockages, routing
+tracks and the rest of the power grid are not compared. Every difference is printed with the value on each side,
+and an item that exists on one side only is a difference. The report ends in ``PASS floorplans identical: N pins, M
+macros`` or ``FAIL floorplans differ:`` with the number of differences in the outline, rows, pins and macros. The
+script exits nonzero on FAIL, and also when a variable is not set or a database cannot be read.
+
+Note that the base run (eco-t12-count) was built in the automatic outline of 4,564 sites by 363 rows. A drop built
+in the frozen outline must be compared with a base built in the same outline, because against eco-t12-count the
+die, the rows and the pins and macros that follow the outline would differ.
+
+To show that the comparison fails, ``FLOORPLAN_FAULT`` plants a fault instead of comparing. The script then reads
+``FLOORPLAN_A``, moves one object and writes the copy to ``FLOORPLAN_B``. With ``macro`` the mask macro
+(``u_mask.u_limits.u_macro``) moves one site (0.48 um) east. The macro is locked, so it is unlocked for the move
+and locked again. With ``pin`` the ``trigger`` pin is placed again by ``place_pin`` one Metal3 track (0.42 um)
+north, on the same layer and with the same size. On the final database of eco-t12-count:
+
+===============  ===================  ================================================================
+A                B                    result
+===============  ===================  ================================================================
+6_final          6_final              PASS floorplans identical: 192 pins, 16 macros
+6_final          2_pdn                PASS floorplans identical: 192 pins, 16 macros
+6_final          1_floorplan          FAIL floorplans differ: outline 0, rows 0, pins 2, macros 0
+6_final          macro fault          FAIL floorplans differ: outline 0, rows 0, pins 0, macros 1
+6_final          pin fault            FAIL floorplans differ: outline 0, rows 0, pins 1, macros 0
+missing file     6_final              FAIL floorplans differ: cannot read A
+===============  ===================  ================================================================
+
+The floorplan database differs only in VDD and VSS, which exist from the power grid stage on. Its 190 signal pins,
+363 rows, outline and 16 macros match the final database. The macro fault is reported as below, and the pin fault
+in the same way:
+
+.. code-block:: text
+
+   macro u_mask.u_limits.u_macro:
+     A RM_IHPSG13_1P_256x32_c2_bm_bist (1794.240 1276.040) R0
+     B RM_IHPSG13_1P_256x32_c2_bm_bist (1794.720 1276.040) R0
+   FAIL floorplans differ: outline 0, rows 0, pins 0, macros 1

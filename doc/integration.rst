@@ -1,58 +1,285 @@
 Desman-RTSA integration notes
 =============================
 
-Desman-RTSA is delivered as one hardened block, ``desman_rtsa``, for the chip's top level. This note says what
-the chip must provide around it. The ports and registers are in Desman-RTSA interface, and the floorplan and
-clock structure in Desman-RTSA floorplan and clocking.
+Desman-RTSA is delivered as one flat hardened block, ``desman_rtsa``, in IHP SG13G2 with 16 SRAM macros inside. The
+chip places it as a macro, drives its two clocks and two resets, connects its AXI4-Stream, AHB-Lite and test ports,
+and feeds its supply straps from the chip's TopMetal2 grid. The ports and registers are described in Desman-RTSA
+interface, and the floorplan and clock trees in Desman-RTSA floorplan and clocking.
 
-Clocks and resets
------------------
+Every figure below is read from the routed final database of a revision by ``make views`` (the figures and views
+reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. The base revision's figures come from run
+eco-t12-count. The drop revision is not yet built, so its column says so in every table. It adds no port, and its
+figures will be filled in from its own views.
 
-``clk_core`` (140 MHz) and ``hclk`` (100 MHz) are asynchronous to each other and enter on the west and north edges.
-Every crossing between them is inside the block. ``rst_core_n`` may be asserted and released at any time. ``hresetn``
-must be released synchronously to ``hclk``, as AHB-Lite fabrics do, because the block uses it without a
-synchronizer and times it like an AHB input (4.0 ns budget). In scan shift both clock ports run at 20 MHz from the
-tester, in phase, and ``test_mode`` is high, which hands the core reset straight to ``rst_core_n``.
+Outline and pins
+----------------
 
-Port timing
------------
+================================  ========================  ================
+item                              base (eco-t12-count)      drop
+================================  ========================  ================
+die                               2,231.04 x 1,417.50 um    not yet built
+core, inside the die              2,190.72 x 1,372.14 um    not yet built
+margin left and right             20.16 um                  not yet built
+margin bottom and top             22.68 um                  not yet built
+================================  ========================  ================
 
-The block was closed with these budgets outside it, counted from the mean clock arrival at its registers. Every
-input is assumed to be driven by ``sg13g2_buf_4`` and every output to carry 20 fF.
+Every signal pin sits on the die edge, 0.2 um wide and 0.72 um deep, on Metal2 on the north and south edges and on
+Metal3 on the west and east edges. Positions are measured along the edge from the die's lower left corner (x on the
+north and south edges, y on the west and east edges), run eco-t12-count.
+
+==============  ====  ====  =====  ======  ======================  ================
+pins            dir   bits  edge   layer   position (um)           drop
+==============  ====  ====  =====  ======  ======================  ================
+clk_core        in    1     west   Metal3  1,274.70                not yet built
+rst_core_n      in    1     west   Metal3  879.90                  not yet built
+s_iq_tvalid     in    1     west   Metal3  877.80                  not yet built
+s_iq_tready     out   1     west   Metal3  875.70                  not yet built
+s_iq_tdata      in    32    west   Metal3  808.50 to 873.60        not yet built
+m_spec_tvalid   out   1     east   Metal3  913.50                  not yet built
+m_spec_tready   in    1     east   Metal3  932.40                  not yet built
+m_spec_tdata    out   32    east   Metal3  898.80 to 972.30        not yet built
+m_spec_tlast    out   1     east   Metal3  915.60                  not yet built
+trigger         out   1     east   Metal3  957.60                  not yet built
+hclk            in    1     north  Metal2  1,061.76                not yet built
+hresetn         in    1     north  Metal2  1,030.56                not yet built
+ahb_hsel        in    1     north  Metal2  1,198.56                not yet built
+ahb_haddr       in    16    north  Metal2  1,016.16 to 1,224.96    not yet built
+ahb_htrans      in    2     north  Metal2  1,203.36 (bit 1),       not yet built
+                                           1,767.36 (bit 0)
+ahb_hwrite      in    1     north  Metal2  1,148.16                not yet built
+ahb_hsize       in    3     north  Metal2  1,083.36 to 1,200.96    not yet built
+ahb_hburst      in    3     north  Metal2  1,779.36 to 1,784.16    not yet built
+ahb_hprot       in    4     north  Metal2  1,769.76 to 1,776.96    not yet built
+ahb_hwdata      in    32    north  Metal2  1,006.56 to 1,220.16    not yet built
+ahb_hready      in    1     north  Metal2  1,040.16                not yet built
+ahb_hreadyout   out   1     north  Metal2  1,080.96                not yet built
+ahb_hresp       out   1     north  Metal2  1,071.36                not yet built
+ahb_hrdata      out   32    north  Metal2  1,008.96 to 1,191.36    not yet built
+irq             out   1     north  Metal2  1,222.56                not yet built
+scan_in         in    8     south  Metal2  447.36 to 464.16        not yet built
+scan_en         in    1     south  Metal2  711.36                  not yet built
+test_mode       in    1     south  Metal2  713.76                  not yet built
+scan_out        out   8     south  Metal2  716.16 to 732.96        not yet built
+==============  ====  ====  =====  ======  ======================  ================
+
+The inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) lie apart from the
+AHB group, further east on the north edge. They must still be driven.
+
+Clocks
+------
+
+``clk_core`` (7.142 ns, 140 MHz) and ``hclk`` (10 ns, 100 MHz) are asynchronous to each other. Every crossing between
+them is inside the block. In scan shift both clock ports run at 20 MHz (50 ns) from the tester, in phase.
+
+Each clock has a built tree inside the block, so the chip sees a long clock latency from the clock pin to the
+registers. The chip must balance the registers that talk to the block's ports to the mean of this latency. The
+table gives the mean arrival at the block's registers after the clock pin, with no driver in front of the pin, and
+the means of the early and late arrivals under the 5% derates (hand-off constraints, run eco-t12-count):
+
+========  ========  =====  =====  =====  =========================  ================
+clock     corner    mean   early  late   model tree path min / max  drop
+========  ========  =====  =====  =====  =========================  ================
+clk_core  slow      2.890  2.722  3.059  2.284 / 3.672              not yet built
+clk_core  typical   1.822  1.713  1.931  1.445 / 2.345              not yet built
+clk_core  fast      1.231  1.155  1.307  0.959 / 1.585              not yet built
+hclk      slow      0.506  0.475  0.537  0.502 / 0.547              not yet built
+hclk      typical   0.320  0.299  0.340  0.321 / 0.350              not yet built
+hclk      fast      0.218  0.203  0.232  0.215 / 0.237              not yet built
+========  ========  =====  =====  =====  =========================  ================
+
+All figures are in ns and are the same in both modes. The Liberty models also carry the clock tree path of their
+earliest and latest register (the last column), which is not the point to balance to. A clock tree tool that takes
+a macro's insertion delay from these arcs must be given the mean instead.
+
+The block was closed with ``sg13g2_buf_4`` driving every input, the clock ports included. That driver adds about
+0.24 ns in front of the ``clk_core`` tree at the slow corner (sign-off run of eco-t12-count: 3.132 ns mean arrival).
+The hand-off figures leave it out, because the chip drives the pins with its own cells.
+
+Resets
+------
+
+``rst_core_n`` is asynchronous. It is asserted at once and released through a two-flop synchronizer, so the core
+leaves reset on the second rising edge of ``clk_core`` after ``rst_core_n`` rises. Its path to the synchronizer is
+bounded to 7.0 ns and has no hold check. AHB accesses get ERROR while the core is in reset and for up to 12 ``hclk``
+cycles after ``rst_core_n`` rises (see Desman-RTSA interface, Where requests meet).
+
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite fabrics do. The block uses it without a
+synchronizer and times it like an AHB input, with the 4.0 ns budget below. Either reset may be asserted alone.
+
+Port budgets
+------------
+
+The block was closed with the budgets below outside it. Each counts from the mean clock arrival at the block's
+registers. An input budget is the time from that clock edge until the input arrives at the pin, and an output budget
+is the time that the chip needs from the pin to its capturing register, counted back from the next edge. Every
+output carries 20 fF, and every minimum budget is 0 ns, which is what the hold checks assume.
 
 ===========================  ========  ===========  ============
 ports                        clock     input (ns)   output (ns)
 ===========================  ========  ===========  ============
-s_iq_*                       clk_core  3.2          3.2
-m_spec_*                     clk_core  3.6          3.6
+s_iq_tvalid, s_iq_tdata      clk_core  3.2
+s_iq_tready                  clk_core               3.2
+m_spec_tready                clk_core  3.6
+m_spec_tvalid, m_spec_tdata  clk_core               3.6
+m_spec_tlast                 clk_core               3.6
 trigger                      clk_core               3.9
-ahb_*, hresetn, irq          hclk      4.0          4.0
-every port, scan shift       both      10.0         10.0
+ahb_* inputs, hresetn        hclk      4.0
+ahb_* outputs, irq           hclk                   4.0
+every port, scan shift       its own   10.0         10.0
 ===========================  ========  ===========  ============
 
-``trigger`` rises 6 ``clk_core`` cycles after the violating bin leaves the FFT, one cycle before that bin's beat
-on the stream when the stream FIFO is empty. The capture controller aligns its pretrigger to this figure.
+In operation ``rst_core_n`` and ``scan_in`` carry no budget. Both are bounded to 7.0 ns to their first flop, and
+``scan_out`` is not timed, because scan data moves only in shift.
 
-Power
------
+The hand-off constraints write each budget against the block's clock port, moved by the latency above. A maximum
+input delay is the budget plus the late latency, and a maximum output delay is the budget less it. The minimum
+delays use the early latency. For example, at the slow corner ``s_iq_tdata`` gets an input delay of
+3.2 + 3.059 = 6.259 ns (maximum) and 0 + 2.722 = 2.722 ns (minimum) against ``clk_core``, and ``trigger`` an output
+delay of 3.9 - 3.059 = 0.841 ns (maximum) and -2.722 ns (minimum). A chip whose interface registers are off the
+balance point loses the difference from the budget.
 
-The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 2.2 um wide at a 75.6 um pitch. The chip
-feeds them from horizontal TopMetal2 straps, which the block leaves entirely free. The block's static IR-drop
-analysis feeds the TopMetal1 straps where the chip's TopMetal2 straps cross them, and the chip's own drop adds to
-the block's, so the chip's grid must keep its share within the chip's budget. The analysis assumes one VDD and
-one VSS strap every 100 um, the first VDD strap 25 um above the block's lower edge and each VSS strap halfway
-between two VDD straps, so the chip's grid over the block must be at least that dense.
+With the hand-off constraints the block's own timing at the pins is, in ns (run eco-t12-count):
+
+======  ========  =============  ===========  ================
+mode    corner    setup slack    hold slack   drop
+======  ========  =============  ===========  ================
+func    slow      -0.009         +0.103       not yet built
+func    typical   +1.405         +0.077       not yet built
+func    fast      +2.075         +0.035       not yet built
+shift   slow      +23.130        +0.016       not yet built
+shift   typical   +23.273        +0.005       not yet built
+shift   fast      +23.347        +0.001       not yet built
+======  ========  =============  ===========  ================
+
+The func setup miss is one internal endpoint (``u_capture.gate_open_reg``, 9 ps at the slow corner on the views'
+extraction), which sign-off's extraction clears (+0.179 ns worst setup slack in the sign-off run of eco-t12-count).
 
 Test
 ----
 
-Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. Chains 0 to 5 and 7 hold
-``clk_core`` flops only. Chain 6 starts with the ``hclk`` flops and passes into ``clk_core`` through a lockup latch,
-so the tester must pulse both clocks in phase. ``scan_en`` high selects shift and opens every clock gate.
+Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, which hold all 7,090 flip-flops of the block
+(run eco-t12-count):
+
+=======  =======  ========  ======  ===========================  ================
+chain    flops    clk_core  hclk    lockup latch                 drop
+=======  =======  ========  ======  ===========================  ================
+0, 2, 4  886      886       0                                    not yet built
+1, 3     887      887       0                                    not yet built
+5        886      776       110     after the 110th flop         not yet built
+6, 7     886      886       0                                    not yet built
+=======  =======  ========  ======  ===========================  ================
+
+Chain 5 starts with every ``hclk`` flop and passes into ``clk_core`` through ``scan_lockup_latch``
+(``sg13g2_dllrq_1``), which is open while ``hclk`` is low. The tester must therefore pulse both clocks in phase at
+20 MHz. ``scan_en`` high selects shift and opens every clock gate. ``test_mode`` high bypasses the core reset
+synchronizer, so that the tester drives the core reset straight from ``rst_core_n``. In operation both must be held
+low. The shift constraints leave hold from ``hclk`` into ``clk_core`` untimed, because the lockup latch holds its
+bit while ``hclk`` is high, for half a shift cycle (25 ns). The chip's skew between the two clock pins in shift must
+stay well inside that, less the block's own difference between the two trees (2.384 ns at the slow corner).
+
+Power
+-----
+
+The standard cells take their supply from Metal1 followpins. Vertical TopMetal1 straps cross the whole block from
+the bottom edge to the top edge and are its supply pins. Each SRAM gets horizontal Metal5 straps over its own supply
+pins, which meet the TopMetal1 straps above. TopMetal2 is left entirely to the chip (run eco-t12-count):
+
+=====  ======  ======  =======  ==============================  ================
+net    straps  width   pitch    first strap from the left edge  drop
+=====  ======  ======  =======  ==============================  ================
+VDD    29      2.2 um  75.6 um  70.46 um                        not yet built
+VSS    29      2.2 um  75.6 um  32.66 um                        not yet built
+=====  ======  ======  =======  ==============================  ================
+
+The chip feeds the block from horizontal TopMetal2 straps, with a via wherever a strap crosses a TopMetal1 strap of
+its net. The block's static IR-drop analysis assumes one VDD and one VSS strap every 100 um, the first VDD strap
+25 um above the block's lower edge and each VSS strap 50 um above a VDD strap, so the chip's grid over the block must
+be at least that dense. With ideal supplies at those crossings (406 for each net), the sign-off run of eco-t12-count
+gave a static drop of 1.63 mV (0.136%) on VDD and 1.14 mV (0.095%) on VSS. These figures are estimates. The power
+behind them comes from a workload simulation at the typical corner only, and the SRAMs are represented by their
+Liberty power and their abstract views, without their inner grid. The chip's own drop comes on top and must fit the
+chip's budget.
+
+Keep-outs
+---------
+
+* TopMetal2 over the whole block belongs to the chip. The block draws nothing on it.
+* TopMetal1 carries only the block's supply straps. The abstract leaves the space between them open, and chip wiring
+  there must keep the TopMetal1 spacing to the straps.
+* Metal1 to Metal5 are obstructed over the whole outline. The chip reaches a signal pin only at its shape on the die
+  edge.
+* The block has no placement blockage or halo that the chip must keep. The margin between die and core holds only
+  the pin wiring.
 
 Hand-off views
 --------------
 
-The views of each revision are built by ``make views`` from its routed database: GDS, LEF abstract, Liberty for
-the slow, typical and fast corners (each written in a session with only that corner loaded), the Verilog netlist,
-SPEF for the three corners, and the SDC files of both modes.
+``make views`` builds the views of each revision from its final database and GDS into ``VIEWS/REVISION`` (for
+example ``make views VIEWS=build/views_h``). Without ``REVISION`` it builds the base, and the drop as soon as
+``build/drop/flow/6_final.odb`` exists. ``make views REVISION=drop`` builds the drop alone. ``VIEW_BUILD_drop``
+moves its build folder and ``VIEW_RUN_drop`` names its run, as ``VIEW_BUILD_base`` and ``VIEW_RUN_base`` do for the
+base. The views follow the database's date and the content of their scripts, and never start the flow. On
+eco-t12-count the whole build took 12.4 minutes on a shared machine: 6.2 for the hand-off constraints (six sessions
+of 54 to 73 s), 2.9 for the Liberty models (27 to 32 s each), 2.0 for the check, 42 s for the extraction and 34 s
+for the LEF, the netlist and the figures.
+
+======================================  =======================================================================
+file                                    contents
+======================================  =======================================================================
+``desman_rtsa.gds``                     copy of the final GDS
+``desman_rtsa.lef``                     abstract: pins, TopMetal1 supply pins, obstructions on Metal1 to Metal5
+``desman_rtsa.v``                       gate-level netlist without supply ports and fill cells
+``desman_rtsa_CORNER.spef``             parasitics at slow, typical and fast (capacitance 1.12, 1.0 and 0.88
+                                        times the kit's extraction)
+``desman_rtsa_MODE_CORNER.sdc``         hand-off constraints of func and shift at each corner
+``desman_rtsa_MODE_CORNER.lib``         Liberty timing model of func and shift at each corner
+``reports/figures.txt``                 outline, pins, straps, layers and scan chains
+``reports/views.txt``                   the views check
+======================================  =======================================================================
+
+The hand-off constraints stand alone. They read no file and call no procedure, and name every port, cell and clock
+directly. Because the latency moves with the corner, each mode has one file for each corner, to be used with the
+Liberty model of the same corner. Each Liberty model is written by ``write_timing_model`` in an OpenROAD session with
+only its corner loaded, from the hand-off constraints of its mode and corner. With several corners loaded, the fast
+model would get the slow clock-to-output and hide hold misses at the chip. The hand-off constraints carry no driving
+cell, because the timer would add the clock port's driver to every arc.
+
+The views check (``flow/check_views.py``) reads every view back with the tools alone and fails on a missing or
+unreadable view. OpenROAD reads the LEF with the kit's technology LEF, KLayout reads the GDS, and OpenSTA links the
+netlist with the kit's libraries, reads the SPEF and the hand-off constraints of each mode and corner, and reads each
+Liberty model in a session of its own. The check then compares, port by port, the model's setup, hold and
+clock-to-output with the block's own timing under the model's conditions (no derates, no uncertainty, every port at
+0 ns against its clock), within 10 ps. It also compares the port slack under the hand-off constraints with the slack
+under the block's own constraints, within 10 ps. On eco-t12-count (base) every view passed:
+
+=====  =======  ====  ===========  ===========  ================  ================
+mode   corner   arcs  model error  port slacks  constraint error  drop
+=====  =======  ====  ===========  ===========  ================  ================
+func   each     251   0.6 ps       355          2.8 ps            not yet built
+shift  each     275   0.6 ps       380          2.8 ps            not yet built
+=====  =======  ====  ===========  ===========  ================  ================
+
+The check must fail on a bad view. ``make views-faults`` runs it on a copy of the views with the func fast Liberty
+cut in half, and on one without the typical SPEF, and requires a FAIL with that view's finding each time. On
+eco-t12-count both were caught::
+
+    FAIL liberty func fast: the file ends inside a group or carries text after the library
+    FAIL timing func fast model: sta stopped with exit code 1: Error: 1866 ... desman_rtsa_func_fast.lib line 2246,
+      unterminated string constant
+    FAIL spef typical: .../missing_spef_views/desman_rtsa_typical.spef is missing or empty
+    FAIL timing func typical: no comparison of the model with the block
+
+Weaknesses of the views
+-----------------------
+
+* The Liberty models carry no derates and no clock uncertainty. The chip applies its own.
+* With ideal clocks, OpenSTA moves the model's arcs by its clock tree paths (earliest and latest register), which
+  are up to 0.78 ns off the mean at the slow corner. The models are right with propagated clocks, as after the
+  chip's tree is built.
+* In func the model times ``scan_out``, which the block's constraints leave untimed, and gives ``rst_core_n`` and
+  ``scan_in`` setup arcs against ``clk_core`` where the block only bounds them to 7.0 ns. These arcs are not compared
+  by the check. The chip's own constraints must treat these ports as the block's do.
+* The hand-off constraints have no driving cell, so a re-timing of the block with them sees ideal edges at the
+  inputs. The chip's own drivers set the real slew.
+* The slow and fast SPEF scale the extracted capacitance by 1.12 and 0.88 and keep the nominal resistance.
+* The SRAM views of the fast corner are characterized at -55 C and the standard cells at -40 C.

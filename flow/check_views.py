@@ -1,18 +1,35 @@
-# Hand-off views against the database they were written from. Runs in openroad -python; any finding fails.
+# Hand-off views of one revision, read back with the tools and held against the database they came from.
+# Runs in openroad -python. Any finding fails, and so does a view that is missing or that a tool can't read.
+#
+# The check must fail on a bad view: --fault truncated_liberty cuts one Liberty file in half, and
+# --fault missing_spef leaves out the typical SPEF, each in a copy of the views. 'make views-faults' runs both.
 
 import argparse
+import concurrent.futures
 import filecmp
 import os
 import re
-import struct
+import shutil
 import subprocess
 import sys
 
 import odb
 
-# Kit corners that the Liberty views must carry (volts, degrees C)
+# Kit corners (volts, degrees C) and the capacitance scale of their SPEF
 CORNER_CONDITIONS = {"slow": (1.08, 125.0), "typical": (1.2, 25.0), "fast": (1.32, -40.0)}
 CAPACITANCE_SCALE = {"slow": 1.12, "typical": 1.0, "fast": 0.88}
+
+# The model's arcs against the block's own timing, and the hand-off constraints' port slack against the block's
+# own constraints (ns)
+ARC_TOLERANCE = 0.010
+PORT_TOLERANCE = 0.010
+
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TOOL_TIMEOUT = 1800
+
+# Commands and names that would tie a hand-off SDC to a file or to this machine
+SDC_FORBIDDEN = re.compile(r"(^|[;\[])\s*(source|read_\w+|open|exec|file|glob|load|package|cd)\b|::env|\$env|"
+                           r"[\w.-]*/[\w./-]*\.(sdc|tcl|lib|v|spef|lef|odb|gds)\b|(^|\s)(/|\./|\.\./|~/)\w", re.M)
 
 findings = []
 lines = []
@@ -48,66 +65,203 @@ def file_size(path):
     return f"{size / 1e6:.2f} MB" if size >= 1e5 else f"{size / 1e3:.1f} kB"
 
 
-# Database ports
-def database_ports(path):
+def run_tool(view, command, env=None):
+    """Output lines of a tool run, or None after a finding when it failed or timed out."""
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=TOOL_TIMEOUT,
+                                env=dict(os.environ, **(env or {})))
+    except subprocess.TimeoutExpired:
+        finding(view, f"{command[0]} did not finish in {TOOL_TIMEOUT} s")
+        return None
+    output = (result.stdout + result.stderr).splitlines()
+    if result.returncode:
+        messages = [line for line in output if re.search(r"error|warning", line, re.I)] or output[-3:]
+        finding(view, f"{command[0]} stopped with exit code {result.returncode}: {'; '.join(messages[:3])}")
+        return None
+    return output
+
+
+# Database
+def database_figures(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
-    signals, supplies = {}, {}
+    signals, supplies, straps = {}, {}, {}
     for term in block.getBTerms():
         name = plain(term.getName())
         if term.getSigType() in ("POWER", "GROUND"):
             supplies[name] = term.getSigType()
         else:
             signals[name] = term.getIoType()
+    for net in block.getNets():
+        if net.isSpecial() and net.getSigType() in ("POWER", "GROUND"):
+            count = 0
+            for wire in net.getSWires():
+                for box in wire.getWires():
+                    if not box.isVia() and box.getTechLayer().getName() == "TopMetal1" and box.getDY() > box.getDX():
+                        count += 1
+            straps[net.getName()] = count
     units = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    return block.getName(), signals, supplies, (die.dx() / units, die.dy() / units)
+    return block.getName(), signals, supplies, straps, (die.dx() / units, die.dy() / units)
 
 
-# LEF abstract
-def check_lef(path, top, signals, supplies, die):
-    with open(path) as text:
-        lef = text.read()
-    macro = re.search(rf"^MACRO {re.escape(top)}\n(.*?)^END {re.escape(top)}", lef, re.S | re.M)
-    if not macro:
-        finding("lef", f"no MACRO {top}")
+def kit_views(corners):
+    """Technology LEF and each corner's libraries, as flow/config.tcl gives them."""
+    script = ("source flow/config.tcl\nputs \"tech $tech_lef\"\n"
+              + "".join(f"puts \"corner {corner} $cell_lib({corner}) [macro_libs {corner}]\"\n" for corner in corners))
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    if result.returncode:
+        finding("kit", f"flow/config.tcl does not give the kit's views: {result.stderr.strip()[:200]}")
+        return None, {}
+    tech, libraries = None, {}
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words[0] == "tech":
+            tech = words[1]
+        elif words[0] == "corner":
+            libraries[words[1]] = words[2:]
+    missing = [path for path in [tech] + [lib for libs in libraries.values() for lib in libs] if not os.path.isfile(path)]
+    if missing:
+        finding("kit", f"{len(missing)} kit files missing, e.g. {missing[0]}")
+    return tech, libraries
+
+
+# GDS, read by KLayout
+GDS_SCRIPT = """
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+for cell in layout.top_cells():
+    box = cell.dbbox()
+    print("top", cell.name, box.left, box.bottom, box.right, box.top)
+"""
+
+
+def check_gds(path, source, python, top, die):
+    if not filecmp.cmp(source, path, shallow=False):
+        finding("gds", f"not a copy of {source}")
+    output = run_tool("gds", [python, "-c", GDS_SCRIPT, path])
+    if output is None:
         return
-    body = macro.group(1)
-    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
-    if not size or abs(float(size.group(1)) - die[0]) > 0.001 or abs(float(size.group(2)) - die[1]) > 0.001:
-        finding("lef", f"SIZE {size.groups() if size else 'missing'} is not the die's {die[0]} x {die[1]} um")
+    tops = {}
+    for line in output:
+        words = line.split()
+        if words and words[0] == "top":
+            tops[words[1]] = [float(value) for value in words[2:6]]
+    if list(tops) != [top]:
+        finding("gds", f"top cells {sorted(tops)}, not {top} alone")
+        return
+    left, bottom, right, upper = tops[top]
+    if left < -0.001 or bottom < -0.001 or right > die[0] + 0.001 or upper > die[1] + 0.001:
+        finding("gds", f"{top} spans {left} {bottom} {right} {upper} um, beyond the die")
+    note(f"gds: top cell {top}, {right - left:.2f} x {upper - bottom:.2f} um, a copy of the database's stream-out")
 
-    pins, uses, empty = {}, {}, []
-    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
-        name = plain(pin.group(1))
-        direction = re.search(r"DIRECTION (\w+)", pin.group(2))
-        use = re.search(r"USE (\w+)", pin.group(2))
-        pins[name] = direction.group(1) if direction else "none"
-        uses[name] = use.group(1) if use else "SIGNAL"
-        if not re.search(r"^\s*(RECT|POLYGON)\b", pin.group(2), re.M):
-            empty.append(name)
-    signal_pins = {name: pins[name] for name in pins if uses[name] not in ("POWER", "GROUND")}
-    compare_ports("lef", signal_pins, signals)
-    supply_pins = {name: uses[name] for name in pins if uses[name] in ("POWER", "GROUND")}
-    if supply_pins != supplies:
-        finding("lef", f"supply pins {supply_pins}, the database has {supplies}")
+
+# LEF abstract, read by OpenROAD with the kit's technology LEF
+LEF_SCRIPT = """
+read_lef {tech}
+read_lef {lef}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster {top}]
+if {{$master eq "NULL"}} {{
+  puts "lef: none"
+  exit
+}}
+proc box_line {{kind name box}} {{
+  global units
+  puts "lef: $kind $name [[$box getTechLayer] getName] [expr {{[$box xMin] / double($units)}}]\\
+    [expr {{[$box yMin] / double($units)}}] [expr {{[$box xMax] / double($units)}}] [expr {{[$box yMax] / double($units)}}]"
+}}
+puts "lef: master [$master getType] [expr {{[$master getWidth] / double($units)}}]\\
+  [expr {{[$master getHeight] / double($units)}}]"
+foreach term [$master getMTerms] {{
+  puts "lef: term [$term getName] [$term getSigType] [$term getIoType]"
+  foreach pin [$term getMPins] {{
+    foreach box [$pin getGeometry] {{
+      box_line pin [$term getName] $box
+    }}
+  }}
+}}
+foreach box [$master getObstructions] {{
+  box_line obs - $box
+}}
+"""
+
+
+def check_lef(path, folder, tech, top, signals, supplies, straps, die):
+    script = os.path.join(folder, "lef.tcl")
+    with open(script, "w") as out:
+        out.write(LEF_SCRIPT.format(tech=tech, lef=os.path.abspath(path), top=top))
+    output = run_tool("lef", ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script])
+    if output is None:
+        return
+    messages = [line for line in output if re.search(r"\b(WARNING|ERROR)\b", line) and "ODB-0227" not in line]
+    if messages:
+        finding("lef", f"OpenROAD reads it with messages: {'; '.join(messages[:3])}")
+    master, terms, pins, obstructions = None, {}, {}, {}
+    for line in output:
+        words = line.split()
+        if not words or words[0] != "lef:":
+            continue
+        if words[1] == "none":
+            finding("lef", f"no MACRO {top} after reading it with the technology LEF")
+            return
+        if words[1] == "master":
+            master = (words[2], float(words[3]), float(words[4]))
+        elif words[1] == "term":
+            terms[plain(words[2])] = (words[3], words[4])
+        elif words[1] == "pin":
+            pins.setdefault(plain(words[2]), []).append((words[3], *map(float, words[4:8])))
+        elif words[1] == "obs":
+            obstructions.setdefault(words[3], []).append(tuple(map(float, words[4:8])))
+    if master is None:
+        finding("lef", "OpenROAD printed no master")
+        return
+    if master[0] != "BLOCK" or abs(master[1] - die[0]) > 0.001 or abs(master[2] - die[1]) > 0.001:
+        finding("lef", f"{master[0]} of {master[1]} x {master[2]} um, the die is a BLOCK of {die[0]} x {die[1]} um")
+
+    signal_terms = {name: kind[1] for name, kind in terms.items() if kind[0] not in ("POWER", "GROUND")}
+    compare_ports("lef", signal_terms, signals)
+    supply_terms = {name: kind[0] for name, kind in terms.items() if kind[0] in ("POWER", "GROUND")}
+    if supply_terms != supplies:
+        finding("lef", f"supply pins {supply_terms}, the database has {supplies}")
+    empty = sorted(name for name in terms if name not in pins)
     if empty:
         finding("lef", f"{len(empty)} pins without a shape, e.g. {', '.join(empty[:4])}")
 
-    obstruction = re.search(r"^  OBS\n(.*?)^  END", body, re.S | re.M)
-    blocked = re.findall(r"LAYER (\S+) ;", obstruction.group(1)) if obstruction else []
-    if not blocked:
-        finding("lef", "no obstruction")
-    # The chip routes its supply straps over the block on TopMetal2, which the block leaves free
-    if "TopMetal2" in blocked or re.search(r"LAYER TopMetal2 ;", body):
+    pin_layers = sorted({shape[0] for name in signal_terms for shape in pins.get(name, [])})
+    off_edge = sorted(name for name in signal_terms for shape in pins.get(name, [])
+                      if min(shape[1], shape[2], die[0] - shape[3], die[1] - shape[4]) > 0.001)
+    if off_edge:
+        finding("lef", f"{len(off_edge)} signal pin shapes off the outline's edge, e.g. {off_edge[0]}")
+    if set(pin_layers) - set(SIGNAL_LAYERS[1:]):
+        finding("lef", f"signal pins on {pin_layers}, the chip routes to Metal2 to Metal5")
+    for name in supply_terms:
+        layers = sorted({shape[0] for shape in pins.get(name, [])})
+        full = [shape for shape in pins.get(name, []) if shape[2] <= 0.001 and shape[4] >= die[1] - 0.001]
+        if layers != ["TopMetal1"]:
+            finding("lef", f"supply pin {name} on {layers}, not on TopMetal1 alone")
+        if len(full) != straps.get(name):
+            finding("lef", f"supply pin {name} has {len(full)} full-height shapes, the database "
+                           f"{straps.get(name)} TopMetal1 straps")
+    if sorted(obstructions) != SIGNAL_LAYERS:
+        finding("lef", f"obstructions on {sorted(obstructions)}, not on {' '.join(SIGNAL_LAYERS)}")
+    for layer, boxes in obstructions.items():
+        if not any(box[0] <= 0.001 and box[1] <= 0.001 and box[2] >= die[0] - 0.001 and box[3] >= die[1] - 0.001
+                   for box in boxes):
+            finding("lef", f"the obstruction on {layer} leaves part of the block open")
+    used = {shape[0] for shapes in pins.values() for shape in shapes} | set(obstructions)
+    if "TopMetal2" in used:
         finding("lef", "TopMetal2 is used, and the chip's straps need it free")
-    supply_layers = sorted(set(re.findall(r"PIN (?:VDD|VSS)\n.*?LAYER (\S+) ;", body, re.S)))
-    note(f"lef: {die[0]:.2f} x {die[1]:.2f} um, {len(signal_pins)} signal pins, supply pins "
-         f"{' '.join(sorted(supply_pins))} on {' '.join(supply_layers)}, obstructions on {' '.join(blocked)}")
+    note(f"lef: {master[1]:.2f} x {master[2]:.2f} um, {len(signal_terms)} signal pins on {' '.join(pin_layers)}, "
+         + ", ".join(f"{name} {sum(1 for shape in pins.get(name, []) if shape[0] == 'TopMetal1')} TopMetal1 straps"
+                     for name in sorted(supply_terms))
+         + f", obstructions on {' '.join(sorted(obstructions))}")
 
 
-# Liberty
+# Liberty, parsed here for its content; OpenSTA reads each file in the model sessions below
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[(){};:,]|[^\s(){};:,"]+', re.S)
 
 
@@ -148,6 +302,8 @@ def liberty_groups(path):
 
     tokens.append("}")
     attributes, groups = group_body()
+    if position != len(tokens) - 1:
+        raise IndexError
     return groups
 
 
@@ -155,12 +311,11 @@ def numbers(values):
     return [float(number) for text in values for number in re.findall(r"-?[\d.]+(?:e-?\d+)?", text)]
 
 
-def check_liberty(corner, path, top, signals, supplies, clocks):
-    view = f"liberty {corner}"
+def check_liberty(view, corner, path, top, signals, supplies, clocks, die):
     try:
         groups = liberty_groups(path)
     except IndexError:
-        finding(view, "the file ends inside a group")
+        finding(view, "the file ends inside a group or carries text after the library")
         return None
     if len(groups) != 1 or groups[0][0] != "library":
         finding(view, "not one library group")
@@ -176,20 +331,25 @@ def check_liberty(corner, path, top, signals, supplies, clocks):
         return None
     cell = cells[0]
 
-    pins = {}
-    arcs = {}
+    pins, arcs, tree = {}, {}, {}
     clock_to_output = 0.0
-    for pin in (group for group in cell[3] if group[0] == "pin"):
+    members = [group for group in cell[3] if group[0] == "pin"]
+    for bus in (group for group in cell[3] if group[0] == "bus"):
+        members += [group for group in bus[3] if group[0] == "pin"]
+    for pin in members:
         name = plain(pin[1][0])
         pins[name] = pin[2].get("direction", "none").upper()
         for timing in (group for group in pin[3] if group[0] == "timing"):
             related = plain(timing[2].get("related_pin", ""))
             kind = timing[2].get("timing_type", "combinational")
             arcs[(related, kind)] = arcs.get((related, kind), 0) + 1
+            # The lightest load of each table
+            values = [numbers(table[2].get("values", []))[0] for table in timing[3]
+                      if table[0] in ("cell_rise", "cell_fall") and numbers(table[2].get("values", []))]
             if kind in ("rising_edge", "falling_edge"):
-                for table in timing[3]:
-                    if table[0] in ("cell_rise", "cell_fall"):
-                        clock_to_output = max([clock_to_output] + numbers(table[2].get("values", [])))
+                clock_to_output = max([clock_to_output] + values)
+            if kind.endswith("clock_tree_path") and values:
+                tree[(name, kind.split("_")[0])] = max(values)
         if pin[2].get("clock") == "true":
             pins[name] += " clock"
     supply_pins = {plain(group[1][0]): group[2].get("pg_type") for group in cell[3] if group[0] == "pg_pin"}
@@ -203,6 +363,9 @@ def check_liberty(corner, path, top, signals, supplies, clocks):
     if voltages != wanted:
         finding(view, f"voltage map {voltages}, wanted {wanted}")
     compare_ports(view, {name: direction.split()[0] for name, direction in pins.items()}, signals)
+    area = float(cell[2].get("area", 0))
+    if abs(area - die[0] * die[1]) > 1.0:
+        finding(view, f"area {area:.0f} um2, the outline is {die[0] * die[1]:.0f} um2")
     for clock in clocks:
         if "clock" not in pins.get(clock, ""):
             finding(view, f"clock port {clock} is not marked as a clock")
@@ -211,181 +374,410 @@ def check_liberty(corner, path, top, signals, supplies, clocks):
     checks = sum(count for (_, kind), count in arcs.items() if kind.startswith(("setup", "hold")))
     outputs = sum(count for (_, kind), count in arcs.items() if kind in ("rising_edge", "falling_edge"))
     note(f"{view}: {len(pins)} pins, {checks} setup and hold arcs, {outputs} clock-to-output arcs, "
-         f"slowest clock-to-output {clock_to_output:.3f} ns, area {float(cell[2].get('area', 0)):.0f} um2")
-    return clock_to_output
+         f"slowest clock-to-output {clock_to_output:.3f} ns at the lightest load")
+    return clock_to_output, tree
 
 
-def read_back(libraries, folder):
-    """Each Liberty view must read into a fresh OpenSTA session without a message."""
-    script = os.path.join(folder, "read_back.tcl")
-    with open(script, "w") as out:
-        for path in libraries:
-            out.write(f"read_liberty {os.path.abspath(path)}\n")
-    result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                            capture_output=True, text=True)
-    messages = [line for line in (result.stdout + result.stderr).splitlines() if line.strip()]
-    if result.returncode or messages:
-        finding("liberty", f"OpenSTA reads the views with messages: {'; '.join(messages[:3]) or result.returncode}")
-
-
-# Verilog netlist
-def check_verilog(path, top, signals, supplies):
+# Verilog netlist, parsed here for its ports; OpenSTA links it in the block sessions below
+def netlist_ports(path, top):
     with open(path) as text:
         netlist = text.read()
     module = re.search(rf"^module {re.escape(top)}\b(.*?)^endmodule", netlist, re.S | re.M)
     if not module:
+        return None, 0, 0
+    declared = re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", module.group(1), re.M)
+    fill = len(re.findall(r"^\s*sg13g2_fill_\d+\s", netlist, re.M))
+    instances = len(re.findall(r"^\s*[A-Za-z]\w*\s+(?:\\\S+|\w+)\s*\(", module.group(1), re.M))
+    return declared, fill, instances
+
+
+def check_verilog(path, top, signals, supplies):
+    declared, fill, instances = netlist_ports(path, top)
+    if declared is None:
         finding("verilog", f"no module {top}")
-        return
-    declared = {}
-    for direction, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", module.group(1),
-                                      re.M):
-        declared[plain(name)] = direction.upper()
-    powered = sorted(set(declared) & set(supplies))
+        return {}
+    bits = {}
+    buses = {}
+    for direction, high, low, name in declared:
+        name = plain(name)
+        members = [f"{name}[{index}]" for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1)] \
+            if high else [name]
+        buses[name] = (direction, high, low, members)
+        for member in members:
+            bits[member] = direction.upper()
+    powered = sorted(set(bits) & set(supplies))
     if powered:
         finding("verilog", f"supply ports {', '.join(powered)} in the netlist")
-    compare_ports("verilog", {name: direction for name, direction in declared.items() if name not in supplies},
-                  signals)
-    fill = len(re.findall(r"^\s*sg13g2_fill_\d+\s", netlist, re.M))
+    compare_ports("verilog", {name: direction for name, direction in bits.items() if name not in supplies}, signals)
     if fill:
         finding("verilog", f"{fill} fill cells in the netlist")
-    instances = len(re.findall(r"^\s*[A-Za-z]\w*\s+(?:\\\S+|\w+)\s*\(", module.group(1), re.M))
-    note(f"verilog: {len(declared)} ports, {instances} instances")
+    note(f"verilog: {len(bits)} port bits, {instances} instances")
+    return buses
 
 
-# SPEF
-def check_spef(corner, path, top, signals):
+# SPEF header, and its nets; OpenSTA reads the file in the block sessions below
+def check_spef(corner, path, top):
     view = f"spef {corner}"
-    ports, names, nets, unit, design = set(), {}, 0, None, None
-    section = None
+    nets, unit, design = 0, None, None
     with open(path) as text:
         for line in text:
-            words = line.split()
-            if not words:
-                continue
             if line.startswith("*DESIGN "):
                 design = line.split(None, 1)[1].strip().strip('"')
             elif line.startswith("*C_UNIT"):
-                unit = float(words[1])
-            elif words[0] in ("*NAME_MAP", "*PORTS"):
-                section = words[0]
-            elif words[0] == "*D_NET":
-                section = None
+                unit = float(line.split()[1])
+            elif line.startswith("*D_NET"):
                 nets += 1
-            elif section == "*NAME_MAP" and re.fullmatch(r"\*\d+", words[0]):
-                names[words[0]] = plain(words[1])
-            elif section == "*PORTS" and len(words) >= 2:
-                ports.add(names.get(words[0], plain(words[0])))
-            elif words[0].startswith("*"):
-                section = None
     if design != top:
         finding(view, f"design {design}, not {top}")
     if unit is None or abs(unit - CAPACITANCE_SCALE[corner]) > 1e-6:
         finding(view, f"capacitance unit {unit} pF, the corner wants {CAPACITANCE_SCALE[corner]}")
     if not nets:
         finding(view, "no net")
-    if ports and ports != set(signals):
-        finding(view, f"{len(set(signals) - ports)} ports missing, {len(ports - set(signals))} ports unknown")
     note(f"{view}: {nets} nets, capacitance unit {unit} pF")
 
 
-# GDS copy
-def gds_structures(path):
-    names = []
-    with open(path, "rb") as stream:
-        while True:
-            header = stream.read(4)
-            if len(header) < 4:
-                break
-            length, record = struct.unpack(">HH", header)
-            if length < 4:
-                break
-            data = stream.read(length - 4)
-            if record >> 8 == 0x06:
-                names.append(data.rstrip(b"\0").decode())
-            elif record >> 8 == 0x04:
-                break
-    return names
+# Figures report: every scan chain traced from its input to its output, and every scan flop in a chain
+def check_figures(path):
+    with open(path) as text:
+        report = text.read()
+    chains = re.findall(r"^(\d+)\s+scan_in\[\d+\]\s+(.*)$", report, re.M)
+    broken = [chain for chain, rest in chains if not rest.startswith("scan_out")]
+    counted = re.search(r"^scan flops in chains (\d+), scan flops in the block (\d+)", report, re.M)
+    if not chains or not counted:
+        finding("figures", "no scan chain table")
+    elif broken or counted.group(1) != counted.group(2):
+        finding("figures", f"chains {', '.join(broken) or 'none'} broken, {counted.group(1)} of {counted.group(2)} "
+                           f"scan flops in chains")
+    else:
+        note(f"figures: {len(chains)} scan chains traced, {counted.group(1)} scan flops")
+
+
+# Hand-off SDC: it stands alone, states the clock latency, and gives each port its clock
+def read_sdc_view(view, path, buses):
+    with open(path) as text:
+        sdc = text.read()
+    body = "\n".join(line for line in sdc.splitlines() if not line.lstrip().startswith("#"))
+    tied = sorted({match.group(0).strip() for match in SDC_FORBIDDEN.finditer(body)})
+    if tied:
+        finding(view, f"reads outside itself: {', '.join(tied[:4])}")
+    latency = {}
+    for clock, mean, early, late in re.findall(r"^#\s+(\w+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$", sdc, re.M):
+        latency[clock] = (float(mean), float(early), float(late))
+    joined = body.replace("\\\n", " ")
+    clocks = re.findall(r"^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]", joined, re.M)
+    if not clocks:
+        finding(view, "no clock on a port")
+    missing = [clock for clock, _, _ in clocks if clock not in latency]
+    if missing:
+        finding(view, f"no latency stated for {', '.join(missing)}")
+
+    def expand(names):
+        return [bit for name in names.split() for bit in (buses[name][3] if name in buses else [name])]
+
+    inputs, outputs, loads = {}, {}, {}
+    for command, _, clock, ports in re.findall(
+            r"^(set_input_delay|set_output_delay) (\S+) -clock (\S+) .*?\[get_ports \{([^}]*)\}\]", joined, re.M):
+        for port in expand(ports):
+            (inputs if command == "set_input_delay" else outputs)[port] = clock
+    for load, ports in re.findall(r"^set_load -pin_load (\S+) \[get_ports \{([^}]*)\}\]", joined, re.M):
+        for port in expand(ports):
+            loads[port] = load
+    unclocked = sorted(set(expand(" ".join(re.findall(r"^set_input_delay \S+ \[get_ports \{([^}]*)\}\]",
+                                                        joined, re.M)))))
+    return {"clocks": clocks, "latency": latency, "inputs": inputs, "outputs": outputs, "loads": loads,
+            "unclocked": unclocked}
+
+
+# Timing sessions in OpenSTA: the block from its netlist, SPEF and hand-off SDC, and its Liberty model on a top
+# level of its own, each measured by flow/views_arcs.tcl
+def tcl_list(items):
+    return "{" + " ".join("{" + item + "}" for item in items) + "}"
+
+
+def flat(pairs):
+    return [item for key in sorted(pairs) for item in (key, pairs[key])]
+
+
+def write_wrapper(path, top, buses):
+    names = list(buses)
+    with open(path, "w") as out:
+        out.write(f"module {top}_top ({', '.join(names)});\n")
+        for name, (direction, high, low, _) in buses.items():
+            out.write(f"  {direction} {'[' + high + ':' + low + '] ' if high else ''}{name};\n")
+        out.write(f"  {top} u_block ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+
+
+def session(case, side, settings, folder, arcs_script):
+    path = os.path.join(folder, f"{case}_{side}.tcl")
+    with open(path, "w") as out:
+        out.write(settings)
+    view = f"timing {case.replace('_', ' ')} {side}"
+    output = run_tool(view, ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", arcs_script],
+                      {"ARCS_SETTINGS": path})
+    return case, side, output
+
+
+def parse_session(view, output):
+    """slack, arc and worst lines; any other line is a message from a tool that read a view."""
+    slack, arcs, worst, messages = {}, {}, {}, []
+    for line in output:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] != "arcs:":
+            messages.append(line.strip())
+        elif words[1] == "slack" and len(words) == 5:
+            slack[words[2]] = (words[3], words[4])
+        elif words[1] == "arc" and len(words) == 5:
+            arcs[(words[2], words[3])] = words[4]
+        elif words[1] == "worst" and len(words) == 4 and value(words[3]) is not None:
+            worst[words[2]] = value(words[3])
+        else:
+            messages.append(line.strip())
+    if messages:
+        finding(view, f"{len(messages)} messages, e.g. {'; '.join(messages[:3])}")
+    return slack, arcs, worst
+
+
+def value(text):
+    try:
+        number = float(text)
+    except ValueError:
+        return None
+    return number if abs(number) < 1e20 else None
+
+
+def compare_arcs(case, block, model):
+    """Largest difference of each kind, the arcs compared, and the ports where only the block is unconstrained."""
+    worst = {"setup": 0.0, "hold": 0.0, "output": 0.0}
+    compared, excepted = 0, []
+    for key, text in sorted(block.items()):
+        port, kind = key
+        mine, theirs = value(text), value(model.get(key, "none"))
+        if mine is None and theirs is None:
+            continue
+        if mine is None:
+            excepted.append(port)
+            continue
+        if theirs is None:
+            finding(f"liberty {case.replace('_', ' ')}", f"no {kind} arc for {port}, which the block times "
+                                                          f"with slack {mine:.4f} ns")
+            continue
+        compared += 1
+        difference = theirs - mine
+        if abs(difference) > abs(worst[kind]):
+            worst[kind] = difference
+        if abs(difference) > ARC_TOLERANCE:
+            finding(f"liberty {case.replace('_', ' ')}", f"{kind} of {port}: the model gives slack {theirs:.4f} ns, "
+                                                          f"the block {mine:.4f} ns")
+    return worst, compared, excepted
+
+
+def compare_ports_slack(case, handed, reference_path):
+    """Port slack under the hand-off SDC against the block's own constraints, written when the SDC was."""
+    view = f"sdc {case.replace('_', ' ')}"
+    if not os.path.isfile(reference_path):
+        finding(view, f"no port slack of the block's own constraints in {reference_path}")
+        return None, 0
+    worst, compared = 0.0, 0
+    with open(reference_path) as text:
+        for line in text:
+            port, *reference = line.split()
+            if port not in handed:
+                finding(view, f"port {port} is missing from the hand-off timing")
+                continue
+            for side, (mine, theirs) in zip(("max", "min"), zip(reference, handed[port])):
+                mine, theirs = value(mine), value(theirs)
+                if (mine is None) != (theirs is None):
+                    finding(view, f"{port} ({side}) is constrained under one set of constraints only")
+                    continue
+                if mine is None:
+                    continue
+                compared += 1
+                if abs(theirs - mine) > abs(worst):
+                    worst = theirs - mine
+                if abs(theirs - mine) > PORT_TOLERANCE:
+                    finding(view, f"{port} {side} slack {theirs:.4f} ns, under the block's own constraints "
+                                  f"{mine:.4f} ns")
+    return worst, compared
+
+
+def spoil(views, folder, fault, top):
+    """A copy of the views, linked file by file, with one view spoiled."""
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    for name in os.listdir(views):
+        source = os.path.join(os.path.abspath(views), name)
+        if name.startswith(top) or name == "work":
+            os.symlink(source, os.path.join(folder, name))
+    if fault == "truncated_liberty":
+        victim = os.path.join(folder, f"{top}_func_fast.lib")
+        os.remove(victim)
+        with open(os.path.join(views, f"{top}_func_fast.lib")) as text:
+            content = text.read()
+        with open(victim, "w") as out:
+            out.write(content[:len(content) // 2])
+    elif fault == "missing_spef":
+        os.remove(os.path.join(folder, f"{top}_typical.spef"))
+    return folder
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks the hand-off views of the block.")
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--views", required=True, help="folder of the views")
+    parser = argparse.ArgumentParser(description="Checks the hand-off views of one revision.")
+    parser.add_argument("--odb", required=True, help="final database the views were written from")
     parser.add_argument("--gds", required=True, help="the GDS that the views' copy was taken from")
-    parser.add_argument("--sdc", required=True, help="constraints that the timing views were written with")
-    parser.add_argument("--copied", nargs="+", required=True, help="SDC files handed off")
-    parser.add_argument("--parasitics", required=True, choices=["extract", "estimate"])
+    parser.add_argument("--views", required=True, help="folder of the views")
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--run", required=True, help="run that made the database")
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True, choices=list(CORNER_CONDITIONS))
+    parser.add_argument("--python", required=True, help="Python with the klayout module")
+    parser.add_argument("--threads", type=int, default=4, help="OpenSTA sessions at a time, one thread each")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--fault", choices=["truncated_liberty", "missing_spef"],
+                        help="plant a bad view in a copy of the views; the check must then fail")
     args = parser.parse_args()
 
-    top, signals, supplies, die = database_ports(args.odb)
-    base = os.path.join(args.views, top)
-    note(f"# Hand-off views of {args.odb}")
+    top, signals, supplies, straps, die = database_figures(args.odb)
+    views = args.views
+    work = os.path.join(os.path.dirname(os.path.abspath(args.report)), "check")
+    if args.fault:
+        views = spoil(args.views, os.path.join(os.path.dirname(os.path.abspath(args.report)), f"{args.fault}_views"),
+                      args.fault, top)
+        work = os.path.join(os.path.dirname(os.path.abspath(args.report)), f"{args.fault}_check")
+    os.makedirs(work, exist_ok=True)
+    base = os.path.join(views, top)
+    cases = [f"{mode}_{corner}" for mode in args.modes for corner in args.corners]
+    note(f"# Hand-off views of {top}, revision {args.revision} (run {args.run})")
+    note(f"database: {os.path.abspath(args.odb)}")
+    if args.fault:
+        note(f"planted fault: {args.fault}, in the copy {views}")
     note(f"ports: {len(signals)} signal, supply {' '.join(sorted(supplies))}")
-    if args.parasitics == "estimate":
-        note("parasitics: estimated from placement, so these views are not for hand-off")
 
-    views = {"gds": base + ".gds", "lef": base + ".lef", "verilog": base + ".v"}
-    for corner in CORNER_CONDITIONS:
-        views[f"liberty {corner}"] = f"{base}_{corner}.lib"
-        views[f"spef {corner}"] = f"{base}_{corner}.spef"
-    for source in args.copied:
-        views[f"sdc {os.path.basename(source)}"] = os.path.join(args.views, os.path.basename(source))
-    missing = [view for view, path in views.items() if not os.path.isfile(path) or not os.path.getsize(path)]
-    for view in missing:
-        finding(view, f"{views[view]} is missing or empty")
+    paths = {"gds": base + ".gds", "lef": base + ".lef", "verilog": base + ".v",
+             "figures": os.path.join(args.views, "reports", "figures.txt")}
+    for corner in args.corners:
+        paths[f"spef {corner}"] = f"{base}_{corner}.spef"
+    for case in cases:
+        paths[f"sdc {case.replace('_', ' ')}"] = f"{base}_{case}.sdc"
+        paths[f"liberty {case.replace('_', ' ')}"] = f"{base}_{case}.lib"
+    missing = {view for view, path in paths.items() if not os.path.isfile(path) or not os.path.getsize(path)}
+    for view in sorted(missing):
+        finding(view, f"{paths[view]} is missing or empty")
 
+    tech, libraries = kit_views(args.corners)
     if "gds" not in missing:
-        if not os.path.isfile(args.gds) or not filecmp.cmp(args.gds, views["gds"], shallow=False):
-            finding("gds", f"not a copy of {args.gds}")
-        structures = gds_structures(views["gds"])
-        if top not in structures:
-            finding("gds", f"no structure {top}")
-        note(f"gds: {len(structures)} structures")
-    if "lef" not in missing:
-        check_lef(views["lef"], top, signals, supplies, die)
+        check_gds(paths["gds"], args.gds, args.python, top, die)
+    if "lef" not in missing and tech:
+        check_lef(paths["lef"], work, tech, top, signals, supplies, straps, die)
+    buses = {}
     if "verilog" not in missing:
-        check_verilog(views["verilog"], top, signals, supplies)
-
-    with open(args.sdc) as text:
-        clocks = re.findall(r"^\s*create_clock\s.*\[get_ports\s+\{?(\w+)\}?\]", text.read(), re.M)
-    if not clocks:
-        finding("liberty", f"no clock port found in {args.sdc}")
-    clock_to_output = {}
-    for corner in CORNER_CONDITIONS:
-        if f"liberty {corner}" not in missing:
-            clock_to_output[corner] = check_liberty(corner, views[f"liberty {corner}"], top, signals, supplies, clocks)
+        buses = check_verilog(paths["verilog"], top, signals, supplies)
+    for corner in args.corners:
         if f"spef {corner}" not in missing:
-            check_spef(corner, views[f"spef {corner}"], top, signals)
-    libraries = [views[f"liberty {corner}"] for corner in CORNER_CONDITIONS if f"liberty {corner}" not in missing]
-    if libraries:
-        read_back(libraries, os.path.dirname(args.report))
-    # A view written with several corners loaded takes the slow clock-to-output at every corner
-    ordered = [clock_to_output.get(corner) for corner in CORNER_CONDITIONS]
-    if None not in ordered and not ordered[0] > ordered[1] > ordered[2]:
-        finding("liberty", "slowest clock-to-output is not ordered slow > typical > fast: "
-                + ", ".join(f"{value:.3f}" for value in ordered))
+            check_spef(corner, paths[f"spef {corner}"], top)
+    if "figures" not in missing:
+        check_figures(paths["figures"])
 
-    for source in args.copied:
-        view = f"sdc {os.path.basename(source)}"
-        if view in missing:
+    constraints, models = {}, {}
+    for case in cases:
+        mode, corner = case.split("_")
+        name = case.replace("_", " ")
+        if f"sdc {name}" not in missing and buses:
+            constraints[case] = read_sdc_view(f"sdc {name}", paths[f"sdc {name}"], buses)
+        if f"liberty {name}" not in missing:
+            clocks = [clock for _, _, clock in constraints.get(case, {}).get("clocks", [])]
+            models[case] = check_liberty(f"liberty {name}", corner, paths[f"liberty {name}"], top, signals, supplies,
+                                         clocks, die)
+    # A view written with several corners loaded takes the slow clock-to-output at every corner
+    for mode in args.modes:
+        ordered = [models.get(f"{mode}_{corner}") for corner in ("slow", "typical", "fast")]
+        if None not in ordered and not ordered[0][0] > ordered[1][0] > ordered[2][0]:
+            finding(f"liberty {mode}", "slowest clock-to-output is not ordered slow > typical > fast: "
+                    + ", ".join(f"{model[0]:.3f}" for model in ordered))
+
+    # Timing sessions, at most --threads at a time
+    wrapper = os.path.join(work, f"{top}_top.v")
+    if buses:
+        write_wrapper(wrapper, top, buses)
+    arcs_script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_arcs.tcl")
+    jobs = []
+    for case, sdc in constraints.items():
+        mode, corner = case.split("_")
+        name = case.replace("_", " ")
+        if {f"spef {corner}", f"liberty {name}"} & missing:
             continue
-        if not filecmp.cmp(source, views[view], shallow=False):
-            finding(view, f"not a copy of {source}")
-        with open(source) as text:
-            sourced = re.findall(r"^\s*source\s+(\S+)", text.read(), re.M)
-        if sourced:
-            note(f"{view}: sources {' '.join(sourced)}")
+        ports = (f"set top {top}\nset inputs {tcl_list(flat(sdc['inputs']))}\n"
+                 f"set outputs {tcl_list(flat(sdc['outputs']))}\n")
+        block = (ports + f"set side block\nset liberty {tcl_list(libraries.get(corner, []))}\n"
+                 f"set netlist {os.path.abspath(paths['verilog'])}\nset spef {os.path.abspath(paths[f'spef {corner}'])}\n"
+                 f"set sdc {os.path.abspath(paths['sdc ' + name])}\n")
+        model = (ports + f"set side model\nset model {os.path.abspath(paths['liberty ' + name])}\n"
+                 f"set wrapper {wrapper}\nset clocks {tcl_list(item for clock in sdc['clocks'] for item in clock)}\n"
+                 f"set loads {tcl_list(flat(sdc['loads']))}\n")
+        jobs += [(case, "block", block), (case, "model", model)]
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.threads)) as pool:
+        for case, side, output in pool.map(lambda job: session(*job, work, arcs_script), jobs):
+            if output is not None:
+                results[(case, side)] = parse_session(f"timing {case.replace('_', ' ')} {side}", output)
+
+    note("")
+    note("Clock latency after the clock ports (ns): mean, early and late arrival at the registers as the hand-off")
+    note("constraints state it, and the model's clock tree paths (earliest and latest register)")
+    note(f"{'mode':<6} {'corner':<8} {'clock':<9} {'mean':>7} {'early':>7} {'late':>7} {'tree min':>9} {'tree max':>9}")
+    for case, sdc in constraints.items():
+        mode, corner = case.split("_")
+        tree = models[case][1] if models.get(case) else {}
+        for clock, (mean, early, late) in sdc["latency"].items():
+            note(f"{mode:<6} {corner:<8} {clock:<9} {mean:7.3f} {early:7.3f} {late:7.3f} "
+                 f"{tree.get((clock, 'min'), float('nan')):9.3f} {tree.get((clock, 'max'), float('nan')):9.3f}")
+
+    note("")
+    note(f"Block timing under the hand-off constraints, and the hand-off constraints' port slack against the block's")
+    note(f"own constraints (ns, tolerance {PORT_TOLERANCE})")
+    note(f"{'mode':<6} {'corner':<8} {'setup':>8} {'hold':>8} {'slacks':>7} {'largest difference':>19}")
+    for case in constraints:
+        if (case, "block") not in results:
+            continue
+        slack, _, worst = results[(case, "block")]
+        difference, compared = compare_ports_slack(case, slack, os.path.join(views, "work", f"{case}_ports.txt"))
+        mode, corner = case.split("_")
+        note(f"{mode:<6} {corner:<8} {worst.get('setup', float('nan')):8.3f} {worst.get('hold', float('nan')):8.3f} "
+             f"{compared:7d} {difference if difference is not None else float('nan'):19.4f}")
+
+    note("")
+    note(f"Liberty model against the block's own timing, by port (ns, tolerance {ARC_TOLERANCE}): largest difference")
+    note(f"{'mode':<6} {'corner':<8} {'arcs':>5} {'setup':>8} {'hold':>8} {'output':>8}")
+    excepted, unclocked = {}, {}
+    for case, sdc in constraints.items():
+        if (case, "block") not in results or (case, "model") not in results:
+            finding(f"timing {case.replace('_', ' ')}", "no comparison of the model with the block")
+            continue
+        worst, compared, only_model = compare_arcs(case, results[(case, "block")][1], results[(case, "model")][1])
+        if not compared:
+            finding(f"timing {case.replace('_', ' ')}", "no arc compared")
+        mode, corner = case.split("_")
+        note(f"{mode:<6} {corner:<8} {compared:5d} {worst['setup']:8.4f} {worst['hold']:8.4f} {worst['output']:8.4f}")
+        for port in only_model:
+            excepted.setdefault(mode, set()).add(re.sub(r"\[\d+\]$", "", port))
+        for port in sdc["unclocked"]:
+            unclocked.setdefault(mode, set()).add(re.sub(r"\[\d+\]$", "", port))
+    for mode, ports in sorted(excepted.items()):
+        note(f"not compared in {mode}: {', '.join(sorted(ports))}, which the block's exceptions leave untimed and "
+             f"the model times")
+    for mode, ports in sorted(unclocked.items()):
+        note(f"not compared in {mode}: {', '.join(sorted(ports))}, whose input delay names no clock")
 
     note("")
     note(f"{'view':<22} {'size':>10}  file")
-    for view, path in views.items():
+    for view, path in paths.items():
         if view not in missing:
             note(f"{view:<22} {file_size(path):>10}  {path}")
     note("")
     lines.extend(findings)
     lines.append(f"CHECK VIEWS {'FAIL' if findings else 'PASS'}")
-    os.makedirs(os.path.dirname(args.report), exist_ok=True)
+    os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))

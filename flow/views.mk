@@ -1,77 +1,138 @@
-# Hand-off views, the IR feed points and the sign-off run, included by the Makefile
+# Hand-off views of each revision, the IR feed points and the sign-off run, included by the Makefile
 
 VIEWS := build/views
 VIEW_LOG := $(VIEWS)/logs
-VIEW_STAMPS := $(VIEWS)/stamps
-VIEW_TIME = /usr/bin/time -f '%e s' -o $(VIEW_LOG)/$(1).time
 
-# Views come from the routed database. For early views, name a placed one and set VIEW_PARASITICS = estimate.
-VIEW_ODB ?= $(BUILD)/6_final.odb
-VIEW_GDS ?= $(BUILD)/6_final.gds
-VIEW_SDC ?= constraints/func.sdc
-VIEW_PARASITICS ?= extract
+# Revisions. Each takes the final database and GDS of its own build folder and names the run that made them.
+# Without REVISION the views are built for the base, and for the drop once its database exists.
+VIEW_BUILD_base ?= $(BUILD)
+VIEW_BUILD_drop ?= build/drop/flow
+VIEW_RUN_base ?= eco-t12-count
+VIEW_RUN_drop ?= drop
+REVISION ?= base $(if $(wildcard $(VIEW_BUILD_drop)/6_final.odb),drop)
+
+VIEW_MODES := func shift
+VIEW_SDC_func := $(FLOW_SDC)
+VIEW_SDC_shift := $(SHIFT_SDC)
 VIEW_CORNERS := slow typical fast
-export VIEW_ODB VIEW_SDC VIEW_PARASITICS
-VIEW_ENV := env VIEW_DIR=$(VIEWS)
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 
-VIEW_BASE := $(VIEWS)/$(DESIGN_TOP)
-VIEW_SDC_FILES := $(SDC_FILES:constraints/%=$(VIEWS)/%)
-VIEW_FILES := $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE)_$(corner).lib $(VIEW_BASE)_$(corner).spef) $(VIEW_SDC_FILES)
+.PHONY: views views-revision views-faults views-faults-revision power-sources signoff sims
 
-.PHONY: views power-sources signoff sims
+views:
+	@for revision in $(REVISION); do \
+	  $(MAKE) --no-print-directory views-revision VIEW_REVISION=$$revision || exit 1; done
 
-views: $(VIEWS)/reports/views.pass
+ifdef VIEW_REVISION
+# The database is named by its absolute path, so that the views follow its date and content but never start the
+# flow's own rule for it.
+VIEW_FROM := $(abspath $(VIEW_BUILD_$(VIEW_REVISION)))
+VIEW_ODB := $(VIEW_FROM)/6_final.odb
+VIEW_GDS := $(VIEW_FROM)/6_final.gds
+VIEW_RUN := $(VIEW_RUN_$(VIEW_REVISION))
+ifeq ($(wildcard $(VIEW_ODB)),)
+$(error views: revision $(VIEW_REVISION) has no final database $(VIEW_ODB))
+endif
+VIEW_DIR := $(VIEWS)/$(VIEW_REVISION)
+VIEW_BASE := $(VIEW_DIR)/$(DESIGN_TOP)
+VIEW_STAMPS := $(VIEW_DIR)/stamps
+VIEW_LOGS := $(VIEW_DIR)/logs
+VIEW_TIME = /usr/bin/time -f '%e s' -o $(VIEW_LOGS)/$(1).time
+VIEW_ENV := env VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(VIEW_ODB) VIEW_REVISION=$(VIEW_REVISION) VIEW_RUN=$(VIEW_RUN)
+VIEW_SPEF := $(VIEW_CORNERS:%=$(VIEW_BASE)_%.spef)
+VIEW_FILES := $(VIEW_BASE).gds $(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_SPEF) $(VIEW_CASES:%=$(VIEW_BASE)_%.sdc) \
+  $(VIEW_CASES:%=$(VIEW_BASE)_%.lib) $(VIEW_DIR)/reports/figures.txt
+VIEW_STEPS := lef netlist extract $(VIEW_CASES:%=sdc_%) $(VIEW_CASES:%=lib_%) figures check
+VIEW_CHECK = openroad -python -no_init -no_splash -exit flow/check_views.py --odb $(VIEW_ODB) --gds $(VIEW_GDS) \
+  --views $(VIEW_DIR) --revision $(VIEW_REVISION) --run $(VIEW_RUN) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+  --python $(or $(PYTHON_EXE),python3) --threads 4
+
+views-revision: $(VIEW_DIR)/reports/views.pass
 
 # Inputs by content, as for the flow's stages
 $(VIEW_STAMPS)/%.digest: FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(VIEWVARS_$*)'; sha256sum $(VIEWINPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views $*: inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views $(VIEW_REVISION) $*: inputs changed"; fi
 
-VIEWVARS_lef = $(VIEW_ODB)
+VIEW_SOURCE := $(VIEW_BUILD_$(VIEW_REVISION))
+VIEWVARS_lef = $(VIEW_SOURCE)
 VIEWINPUTS_lef = $(COMMON) flow/views_lef.tcl
-VIEWVARS_netlist = $(VIEW_ODB)
+VIEWVARS_netlist = $(VIEW_SOURCE)
 VIEWINPUTS_netlist = $(COMMON) flow/views_netlist.tcl
-VIEWVARS_timing = $(VIEW_ODB) $(VIEW_SDC) $(VIEW_PARASITICS)
-VIEWINPUTS_timing = $(COMMON) flow/views_timing.tcl $(SDC_FILES)
-VIEWVARS_check = $(VIEW_ODB) $(VIEW_GDS) $(VIEW_PARASITICS)
-VIEWINPUTS_check = flow/check_views.py
+VIEWVARS_extract = $(VIEW_SOURCE)
+VIEWINPUTS_extract = $(COMMON) flow/views_extract.tcl
+VIEWVARS_sdc = $(VIEW_SOURCE) $(VIEW_RUN) $(foreach mode,$(VIEW_MODES),$(VIEW_SDC_$(mode)))
+VIEWINPUTS_sdc = $(COMMON) flow/views_sdc.tcl $(SDC_FILES)
+VIEWVARS_timing = $(VIEW_SOURCE)
+VIEWINPUTS_timing = $(COMMON) flow/views_timing.tcl
+VIEWVARS_figures = $(VIEW_SOURCE) $(VIEW_RUN)
+VIEWINPUTS_figures = $(COMMON) flow/views_figures.tcl
+VIEWVARS_check = $(VIEW_SOURCE) $(VIEW_RUN)
+VIEWINPUTS_check = $(COMMON) flow/check_views.py flow/views_arcs.tcl
 
 $(VIEW_BASE).gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEW_BASE).lef: $(VIEW_ODB) $(VIEW_STAMPS)/lef.digest
-	@mkdir -p $(VIEW_LOG)
-	$(call VIEW_TIME,lef) $(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOG)/lef.log flow/views_lef.tcl > /dev/null
+	@mkdir -p $(VIEW_LOGS)
+	$(call VIEW_TIME,lef) $(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOGS)/lef.log flow/views_lef.tcl > /dev/null
 
 $(VIEW_BASE).v: $(VIEW_ODB) $(VIEW_STAMPS)/netlist.digest
-	@mkdir -p $(VIEW_LOG)
-	$(call VIEW_TIME,netlist) $(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOG)/netlist.log flow/views_netlist.tcl > /dev/null
+	@mkdir -p $(VIEW_LOGS)
+	$(call VIEW_TIME,netlist) $(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOGS)/netlist.log flow/views_netlist.tcl > /dev/null
 
-# Liberty and SPEF of one corner, each corner in an OpenROAD session of its own
-$(VIEW_BASE)_%.lib $(VIEW_BASE)_%.spef: $(VIEW_ODB) $(VIEW_STAMPS)/timing.digest
-	@mkdir -p $(VIEW_LOG)
-	$(call VIEW_TIME,timing_$*) $(VIEW_ENV) VIEW_CORNER=$* \
-	  $(OPENROAD) -log $(VIEW_LOG)/timing_$*.log flow/views_timing.tcl > /dev/null
+$(VIEW_SPEF) &: $(VIEW_ODB) $(VIEW_STAMPS)/extract.digest
+	@mkdir -p $(VIEW_LOGS)
+	$(call VIEW_TIME,extract) $(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOGS)/extract.log flow/views_extract.tcl > /dev/null
+
+# Hand-off constraints, then the Liberty model, of one mode at one corner, each in a session with only that
+# corner loaded
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
+$(VIEW_BASE)_%.sdc: $(VIEW_SPEF) $(VIEW_STAMPS)/sdc.digest
+	@mkdir -p $(VIEW_LOGS)
+	$(call VIEW_TIME,sdc_$*) $(VIEW_ENV) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  VIEW_SDC=$(VIEW_SDC_$(call view_mode,$*)) $(OPENROAD) -log $(VIEW_LOGS)/sdc_$*.log flow/views_sdc.tcl > /dev/null
+
+$(VIEW_BASE)_%.lib: $(VIEW_BASE)_%.sdc $(VIEW_STAMPS)/timing.digest
+	$(call VIEW_TIME,lib_$*) $(VIEW_ENV) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  $(OPENROAD) -log $(VIEW_LOGS)/lib_$*.log flow/views_timing.tcl > /dev/null
+
+$(VIEW_DIR)/reports/figures.txt: $(VIEW_ODB) $(VIEW_STAMPS)/figures.digest
+	@mkdir -p $(@D) $(VIEW_LOGS)
+	$(call VIEW_TIME,figures) $(VIEW_ENV) $(OPENROAD) -log $(VIEW_LOGS)/figures.log flow/views_figures.tcl > /dev/null
 
 # Every session takes 4 threads, so the views are written one after the other, also under make -j
-.NOTPARALLEL: $(VIEWS)/reports/views.pass
+.NOTPARALLEL:
 
-$(VIEWS)/reports/views.pass: $(VIEW_FILES) $(VIEW_STAMPS)/check.digest
-	@mkdir -p $(@D)
+$(VIEW_DIR)/reports/views.pass: $(VIEW_FILES) $(VIEW_STAMPS)/check.digest
 	rm -f $@
-	$(call VIEW_TIME,check) openroad -python -no_init -no_splash -exit flow/check_views.py --odb $(VIEW_ODB) \
-	  --views $(VIEWS) --gds $(VIEW_GDS) --sdc $(VIEW_SDC) --copied $(SDC_FILES) \
-	  --parasitics $(VIEW_PARASITICS) --report $(VIEWS)/reports/views.txt 2> $(VIEW_LOG)/check.log
-	@for step in lef netlist $(VIEW_CORNERS:%=timing_%) check; do \
-	  printf '%-16s %s\n' $$step "$$(cat $(VIEW_LOG)/$$step.time 2>/dev/null || echo 'not run')"; done
+	$(call VIEW_TIME,check) $(VIEW_CHECK) --report $(VIEW_DIR)/reports/views.txt > $(VIEW_LOGS)/check.log 2>&1 \
+	  || { tail -n 30 $(VIEW_LOGS)/check.log; exit 1; }
+	@tail -n 1 $(VIEW_DIR)/reports/views.txt
+	@for step in $(VIEW_STEPS); do \
+	  printf '%-18s %s\n' $$step "$$(cat $(VIEW_LOGS)/$$step.time 2>/dev/null || echo 'not run')"; done
 	touch $@
+
+# The check must fail on a bad view. Each fault runs the whole check on a copy of the views with that one view
+# spoiled, and must end in FAIL with its finding (fault:finding).
+VIEW_FAULTS := truncated_liberty:liberty missing_spef:spef
+views-faults-revision: $(VIEW_DIR)/reports/views.pass
+	@mkdir -p $(VIEW_DIR)/faults
+	@for item in $(VIEW_FAULTS); do \
+	  IFS=: read fault finding <<< "$$item"; report=$(VIEW_DIR)/faults/$$fault.txt; rm -f $$report; \
+	  if $(VIEW_CHECK) --fault $$fault --report $$report > $(VIEW_DIR)/faults/$$fault.log 2>&1; then \
+	    echo "check_views missed $$fault"; exit 1; fi; \
+	  grep -q "^FAIL $$finding" $$report || { echo "check_views did not report $$fault"; exit 1; }; \
+	  echo "check_views caught $$fault: $$(grep -m1 "^FAIL $$finding" $$report)"; done
+endif
+
+views-faults:
+	@for revision in $(REVISION); do \
+	  $(MAKE) --no-print-directory views-faults-revision VIEW_REVISION=$$revision || exit 1; done
 
 # IR feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps. They follow the outline and
 # the grid alone, so any database from the grid on serves.

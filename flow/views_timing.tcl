@@ -1,17 +1,11 @@
-# Liberty timing model and SPEF of one corner, in a session with only that corner loaded
+# Liberty timing model of one mode at one corner, from the hand-off constraints, with only that corner loaded
 source flow/config.tcl
 set_thread_count $threads
 
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set top $::env(DESIGN_TOP)
 set out $::env(VIEW_DIR)
-set step_start [clock milliseconds]
-proc step_done {label} {
-  global step_start corner
-  set now [clock milliseconds]
-  puts [format "step %-8s %-12s %7.1f s" $corner $label [expr {($now - $step_start) / 1000.0}]]
-  set step_start $now
-}
 
 # With the slow and fast libraries loaded together, write_timing_model gives every view the slow corner's
 # clock-to-output, which hides hold misses at the chip level. So each corner has a session of its own.
@@ -20,66 +14,24 @@ foreach lib [macro_libs $corner] {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-step_done load
+read_spef $out/${top}_$corner.spef
 
-# Parasitics by the kit's extraction rules. Capacitance is scaled by the SPEF's unit, as sign-off does
-# (12% more at the slow corner, 12% less at the fast one).
-array set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
-set spef $out/${top}_$corner.spef
-file delete $spef.nominal
-if {$::env(VIEW_PARASITICS) eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $spef.nominal
-} elseif {$::env(VIEW_PARASITICS) eq "estimate"} {
-  # Early views of a placed database, with the platform's wire RC instead of routed wires
-  puts "views: parasitics estimated from placement, not extracted"
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement -spef_file $spef.nominal
-} else {
-  error "views: VIEW_PARASITICS is extract or estimate, not '$::env(VIEW_PARASITICS)'"
-}
-if {![file exists $spef.nominal]} {
-  error "views: no parasitics written for $::env(VIEW_ODB); extraction needs a routed database"
-}
-set handle [open $spef.nominal]
-set text [read $handle]
-close $handle
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF" text]} {
-  error "views: no '*C_UNIT 1 PF' line in $spef.nominal"
-}
-set handle [open $spef w]
-puts -nonewline $handle $text
-close $handle
-file delete $spef.nominal
-read_spef $spef
-step_done extraction
+# The hand-off constraints carry no driving cell, which write_timing_model would add to every arc
+read_sdc $out/${top}_${mode}_$corner.sdc
 
-# Constraints of the functional mode, with the tree built. The board's driving cell is left out here, because
-# write_timing_model would add the clock port's driver delay to every arc and the chip's own tree drives these
-# pins. The loads and every other constraint stay as the flow used them.
-rename set_driving_cell views_set_driving_cell
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-rename set_driving_cell {}
-rename views_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-step_done constraints
+set lib $out/${top}_${mode}_$corner.lib
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $lib.new
 
-set lib $out/${top}_$corner.lib
-write_timing_model -library_name ${top}_$corner -cell_name $top $lib
-step_done model
-
-# Supply pins
-# write_timing_model gives the supply ports as plain inputs. They become pg_pins with a voltage map, as in the
-# kit's SRAM libraries, so that the chip's tools take them for supplies and not for unconnected inputs.
-set handle [open $lib]
+# Supply pins and area
+# write_timing_model gives the supply ports as plain inputs. They become pg_pins with a voltage map, as in the kit's
+# SRAM libraries, so that the chip's tools take them for supplies and not for unconnected inputs. The area becomes
+# the block's outline, which is what the chip's floorplan gives it.
+set handle [open $lib.new]
 set text [read $handle]
 close $handle
 regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> volts
-set voltage_map {}
-foreach term [[ord::get_db_block] getBTerms] {
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
   set name [$term getName]
   switch [$term getSigType] {
     POWER { lassign [list primary_power $volts] type level }
@@ -89,13 +41,19 @@ foreach term [[ord::get_db_block] getBTerms] {
   set pin "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
   set pg_pin "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : \"$name\";\n    }"
   if {[regsub $pin $text $pg_pin text] != 1} {
-    error "views: no plain supply pin $name in $lib"
+    error "views: no plain supply pin $name in $lib.new"
   }
-  append voltage_map "  voltage_map($name, $level);\n"
+  if {![regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1  voltage_map($name, $level);\n" text]} {
+    error "views: no nom_voltage in $lib.new"
+  }
 }
-if {![regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$voltage_map" text]} {
-  error "views: no nom_voltage in $lib"
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [format %.3f [expr {double([$die dx]) / $units * [$die dy] / $units}]]
+if {![regsub {(\n\s*area\s*:\s*)[0-9.]+} $text "\\1$area" text]} {
+  error "views: no cell area in $lib.new"
 }
 set handle [open $lib w]
 puts -nonewline $handle $text
 close $handle
+file delete $lib.new

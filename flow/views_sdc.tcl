@@ -1,0 +1,172 @@
+# Hand-off constraints of one mode at one corner, with the port budgets counted from the block's clock ports
+source flow/config.tcl
+set_thread_count $threads
+
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set top $::env(DESIGN_TOP)
+set out $::env(VIEW_DIR)
+set work $out/work
+file mkdir $work
+
+read_liberty $cell_lib($corner)
+foreach lib [macro_libs $corner] {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+read_spef $out/${top}_$corner.spef
+
+# The block's own constraints count the port budgets from a register near the mean clock arrival. Their driving
+# cells are left out, because the chip drives the pins with its own cells, and a driver on the clock port would
+# move every register's clock by its delay.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+# Clock latency of the block: the mean arrival at the registers, and the means of their early and late arrivals
+# under the derates. A budget against a register's clock pin counts from its late arrival for a maximum delay and
+# from its early arrival for a minimum delay.
+set latency {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set early 0.0
+  set late 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+      continue
+    }
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  dict set latency $name [list [mean_clock_arrival $name] [expr {$early / $count}] [expr {$late / $count}]]
+}
+
+# Port slack under the block's own constraints, which the views check compares with the hand-off constraints
+set slacks {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  lappend slacks "[get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+}
+set handle [open $work/${mode}_${corner}_ports.txt w]
+puts $handle [join [lsort -dictionary $slacks] "\n"]
+close $handle
+
+# The timer writes every constraint out by name, with no file or procedure behind it
+write_sdc -no_timestamp $work/${mode}_$corner.written.sdc
+set handle [open $work/${mode}_$corner.written.sdc]
+set written [split [read $handle] "\n"]
+close $handle
+if {[string match "*Created by write_sdc*" [lindex $written 1]]} {
+  set written [lrange $written 3 end]
+}
+
+# Port delays against a register's clock pin become delays against the clock port, moved by the clock's latency.
+# Loads are gathered by value. Driving cells stay out, because write_timing_model would add the clock port's driver
+# to every arc.
+set kept {}
+set budgets {}
+set loads {}
+foreach line $written {
+  if {[string match "set_driving_cell *" $line]} {
+    continue
+  }
+  if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
+    dict lappend loads $load $port
+    continue
+  }
+  if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*)\[get_ports \{(\S+)\}\]$} $line -> command value options port]} {
+    lappend kept $line
+    continue
+  }
+  set clock ""
+  regexp {\-clock \[get_clocks \{(\S+)\}\]} $options -> clock
+  set reference [string match "*-reference_pin*" $options]
+  if {[regexp {\-(min|max)\M} $options -> side]} {
+    set sides $side
+  } elseif {$reference} {
+    set sides {min max}
+  } else {
+    set sides {{}}
+  }
+  foreach side $sides {
+    set delay $value
+    if {$reference} {
+      set shift [lindex [dict get $latency $clock] [expr {$side eq "min" ? 1 : 2}]]
+      set delay [expr {$command eq "set_input_delay" ? $value + $shift : $value - $shift}]
+    }
+    dict lappend budgets [list $clock $command $side [format %.4f $delay]] $port
+  }
+}
+
+# Whole buses by name
+proc port_names {ports} {
+  set buses {}
+  set single {}
+  foreach port $ports {
+    if {[regexp {^(.+)\[\d+\]$} $port -> bus]} {
+      dict lappend buses $bus $port
+    } else {
+      lappend single $port
+    }
+  }
+  set names $single
+  dict for {bus bits} $buses {
+    if {[llength $bits] == [llength [get_ports $bus]]} {
+      lappend names $bus
+    } else {
+      lappend names {*}$bits
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc wrapped {words indent} {
+  set lines {}
+  set line ""
+  foreach word $words {
+    if {$line ne "" && [string length "$line $word"] > 56} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trim "$line $word"]
+    }
+  }
+  lappend lines $line
+  return [join $lines " \\\n$indent"]
+}
+
+set voltage [dict get {slow "1.08 V, 125 C" typical "1.2 V, 25 C" fast "1.32 V, -40 C"} $corner]
+set handle [open $out/${top}_${mode}_$corner.sdc w]
+puts $handle "# $top hand-off constraints, mode $mode, corner $corner ($voltage)"
+puts $handle "# Generated by the views flow from the final database of revision $::env(VIEW_REVISION)\
+  (run $::env(VIEW_RUN)). Do not edit."
+puts $handle "#"
+puts $handle "# Clock latency of the block after its clock ports (ns): the mean arrival at the registers, and the means of"
+puts $handle "# their early and late arrivals under the derates below."
+puts $handle [format "#   %-10s %7s %7s %7s" clock mean early late]
+dict for {clock delays} $latency {
+  puts $handle [format "#   %-10s %7.3f %7.3f %7.3f" $clock {*}$delays]
+}
+puts $handle "# The port budgets count from the registers' clock. A maximum input delay below is its budget plus the late\
+  latency\n# and a minimum one its budget plus the early latency. An output delay is its budget less the late latency\
+  (maximum)\n# or the early one (minimum). The chip's registers on these paths must see their clock edge this much\
+  later\n# than the block's clock ports."
+puts $handle [join $kept "\n"]
+puts $handle "###############################################################################"
+puts $handle "# Output loads and port budgets against the clock ports"
+puts $handle "###############################################################################"
+dict for {load ports} $loads {
+  puts $handle "set_load -pin_load $load \[get_ports \{[wrapped [port_names $ports] {  }]\}\]"
+}
+foreach key [lsort -index 0 [lsort -index 1 [dict keys $budgets]]] {
+  lassign $key clock command side value
+  set ports [port_names [dict get $budgets $key]]
+  set options [expr {$clock eq "" ? "" : " -clock $clock"}][expr {$side eq "" ? "" : " -$side"}]
+  puts $handle "$command $value$options \[get_ports \{[wrapped $ports {  }]\}\]"
+}
+close $handle
