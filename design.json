@@ -71,7 +71,8 @@
       "+test=backpressure",
       "+test=rates",
       "+test=saturation",
-      "+test=trace"
+      "+test=trace",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

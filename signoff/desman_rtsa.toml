@@ -33,11 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-[[coverage.exclude]]
-module = "rtsa_reset_sync"
-text = ["assign rst_sync_n = test_mode ? rst_n : stage2;"]
-reason = "the bypass arm is taken only with test_mode high, which the interface forbids in operation and the functional bench never sets"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_latch"]

@@ -85,6 +85,8 @@ module desman_rtsa_tb;
   localparam int B_COUNT_PATTERN = 10;
   localparam int B_RESULTS = 11;
   localparam int B_PRELOAD = 12;
+  localparam int B_PREFIX_BASE = 13;
+  localparam int B_PREFIX = 14;
   localparam int FLAG_MASK = 16;
   localparam int FLAG_STREAM = 19;
   localparam int FLAG_BURST = 18;
@@ -1950,6 +1952,190 @@ module desman_rtsa_tb;
     run_block(B_FINAL, "trace at the end");
   endtask
 
+  // test_mode: the core reset without its synchronizer, its release against functional mode, and a pulse
+  // between two clock edges in mid-traffic
+
+  localparam int RELEASE_PULSES = 9;
+  localparam int RELEASE_SPACING = 50;
+  localparam real RELEASE_RESET_NS = 100.0;
+
+  // hclk cycles after which both clocks return to the same phase, so that two pulses meet identical edges
+  function automatic longint common_hclk_cycles();
+    longint core_ps = longint'(core_period_ns * 1000.0);
+    longint hclk_ps = longint'(HCLK_PERIOD_NS * 1000.0);
+    longint a = core_ps;
+    longint b = hclk_ps;
+    longint rest;
+    // An odd period in picoseconds has a half period that the time precision rounds
+    if (core_ps % 2 != 0) return 0;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return core_ps / a;
+  endfunction
+
+  // Long core resets released at a fixed phase, one access placed in hclk cycle n after each release
+  task automatic release_series(input longint first_edge, output bit ran [RELEASE_PULSES]);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    for (int n = 1; n <= RELEASE_PULSES; n++) begin
+      if (hclk_edges > first_edge + RELEASE_SPACING * (n - 1)) fail("release series fell behind its schedule");
+      while (hclk_edges < first_edge + RELEASE_SPACING * (n - 1)) @(negedge hclk);
+      #(2.1);
+      rst_core_n = 1'b0;
+      #(RELEASE_RESET_NS);
+      rst_core_n = 1'b1;
+      wait_reset_cycle(n);
+      ahb_transfer(1'b0, A_ID, 32'h0, 3'd2, HTRANS_NONSEQ, data, error, waits);
+      if (!in_reset_cycle(n)) fail("an access after a core reset was not placed as intended");
+      if (!error && data !== ID_VALUE) fail($sformatf("ID reads %08h after a core reset", data));
+      ran[n - 1] = !error;
+    end
+  endtask
+
+  function automatic int first_run(input bit ran [RELEASE_PULSES], input string mode);
+    int first = 0;
+    for (int n = 1; n <= RELEASE_PULSES; n++) begin
+      if (ran[n - 1] && first == 0) first = n;
+      if (!ran[n - 1] && first != 0) begin
+        fail($sformatf("%s: an access in cycle %0d after the reset failed, one in cycle %0d ran", mode, n, first));
+      end
+    end
+    if (first == 1) fail($sformatf("%s: an access in the first hclk cycle after the reset ran", mode));
+    if (first == 0) fail($sformatf("%s: no access ran within %0d hclk cycles of the reset", mode, RELEASE_PULSES));
+    return first;
+  endfunction
+
+  // Counts of the frames that a reset interrupts: every word must hold the count after one and the same number
+  // of bins, taken in stream order, and no bin may count that had not left the FFT
+  task automatic check_count_prefix(input int limit, input string what);
+    int base_count;
+    int step_count;
+    int kind;
+    int mismatches = 0;
+    int counted = -1;
+    int slot;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [15:0] word_address [256];
+    logic [31:0] expected [256];
+    logic [31:0] actual [256];
+    int slot_of [int];
+
+    block_open(B_PREFIX_BASE, base_count);
+    if (base_count > 256) fail("prefix block too large");
+    for (int i = 0; i < base_count; i++) begin
+      block_entry(kind, address, value);
+      word_address[i] = address;
+      expected[i] = value;
+      slot_of[int'(address)] = i;
+    end
+    for (int i = 0; i < base_count; i++) begin
+      reg_read(word_address[i], actual[i]);
+      if (actual[i] !== expected[i]) mismatches++;
+    end
+    if (mismatches == 0) counted = 0;
+
+    block_open(B_PREFIX, step_count);
+    for (int i = 0; i < step_count; i++) begin
+      block_entry(kind, address, value);
+      if (kind != KIND_READ || !slot_of.exists(int'(address))) begin
+        fail($sformatf("bad entry %04h in the prefix block", address));
+      end
+      slot = slot_of[int'(address)];
+      if (actual[slot] !== expected[slot]) mismatches--;
+      expected[slot] = value;
+      if (actual[slot] !== expected[slot]) mismatches++;
+      if (mismatches == 0 && counted < 0) counted = i + 1;
+    end
+    if (counted < 0) fail($sformatf("%s: the count words fit no number of counted bins", what));
+    else if (counted > limit) fail($sformatf("%s: %0d bins counted, but only %0d had left the FFT", what, counted, limit));
+    else note($sformatf("%s: %0d count words hold exactly the first %0d bins in stream order", what, base_count, counted));
+  endtask
+
+  task automatic test_test_mode();
+    int reset_frame = int'(param[P_CASE]);
+    longint common_cycles;
+    longint first_edge;
+    longint pulse_cycle;
+    bit ran_functional [RELEASE_PULSES];
+    bit ran_test [RELEASE_PULSES];
+    int first_functional;
+    int first_test;
+
+    bring_up();
+    common_cycles = common_hclk_cycles();
+    if (common_cycles == 0 || common_cycles > 100000) fail("the clock periods never return to one phase");
+
+    // Functional mode first, then test mode at the same phase of both clocks
+    first_edge = hclk_edges + 2;
+    release_series(first_edge, ran_functional);
+    run_block(B_MEMORY, "window and mask");
+    clear_counts();
+    run_block(B_PRELOAD, "count pattern in bank 1");
+    test_mode = 1'b1;
+    first_edge += common_cycles * ((hclk_edges + 2 - first_edge + common_cycles - 1) / common_cycles);
+    release_series(first_edge, ran_test);
+    first_functional = first_run(ran_functional, "functional mode");
+    first_test = first_run(ran_test, "test mode");
+    if (first_functional > LONG_RESET_CYCLES) fail($sformatf("functional mode: first access ran in cycle %0d",
+                                                             first_functional));
+    // The bypass saves the synchronizer's two core cycles, 14.3 ns, which hold one or two hclk edges
+    if (first_functional - first_test < 1 || first_functional - first_test > 2) begin
+      fail($sformatf("accesses run from hclk cycle %0d after a reset in test mode and from cycle %0d in functional mode",
+                     first_test, first_functional));
+    end
+    note($sformatf("release: accesses run from hclk cycle %0d after a core reset in functional mode, %0d in test mode",
+                   first_functional, first_test));
+
+    // Traffic in test mode. The frame before the reset frame is stalled at its end, so that the reset frame is
+    // being dropped when its first bin reaches the stream in cycle 6.
+    run_block(B_SETUP, "setup in test mode");
+    add_stall(reset_frame - 1, 250, 20, 1'b0);
+    start_capture(RUN_ALL, 0, 2);
+    wait_frame(reset_frame, 6);
+    if (core_cycle != frame_time[reset_frame] + 6) fail("the reset missed cycle 6 of its frame");
+    kill_below = session_first_frame(1);
+    expect_iq_ready = 1'b0;
+    stall_counting = 1'b0;
+    iq_withdraw = 1'b1;
+    #(0.5);
+    if (s_iq_tready !== 1'b1 || m_spec_tvalid !== 1'b1 || trigger !== 1'b1) begin
+      fail("stimulus: s_iq_tready, m_spec_tvalid and trigger are not all high before the reset");
+    end
+
+    // Reset pulse between two rising edges: outputs low at once, core out of reset before the next edge
+    pulse_cycle = core_cycle;
+    rst_core_n = 1'b0;
+    #(0.1);
+    if (s_iq_tready !== 1'b0 || m_spec_tvalid !== 1'b0 || trigger !== 1'b0) begin
+      fail("s_iq_tready, m_spec_tvalid or trigger did not fall at once with the test-mode reset");
+    end
+    #(1.4);
+    rst_core_n = 1'b1;
+    if (core_cycle != pulse_cycle) fail("the reset pulse spans a clock edge");
+
+    wait_reset_window();
+    if (frame_outcome[reset_frame] != OUT_DROPPED) fail("stimulus: the reset frame was not being dropped");
+    frames_summary("frames before the reset");
+    ctrl_shadow = '0;
+    expect_iq_blocked = 1'b1;
+    run_block(B_RESET_VALUES, "register reset values");
+    // By cycle 6 the frame before and positions 0 to 6 of the reset frame have left the FFT
+    check_count_prefix(FRAME_CYCLES + 7, "counts of the interrupted frames");
+
+    run_block(B_SETUP2, "setup after the reset");
+    clear_counts();
+    start_capture(RUN_ALL, 1, 2);
+    wait_frames_done(session_last_frame(1));
+    frames_summary("frames after the reset");
+    stop_all();
+    run_block(B_FINAL, "counts, trace and registers");
+  endtask
+
   // Test selection
 
   task automatic load_case();
@@ -1982,6 +2168,7 @@ module desman_rtsa_tb;
       "rates": test_rates();
       "saturation": test_saturation();
       "trace": test_trace();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (ahb_cursor != int'(param[2])) fail($sformatf("%0d of %0d case entries used", ahb_cursor, param[2]));

@@ -63,6 +63,8 @@ B_MEMORY = 9
 B_COUNT_PATTERN = 10
 B_RESULTS = 11
 B_PRELOAD = 12
+B_PREFIX_BASE = 13
+B_PREFIX = 14
 
 # Frame flags in info.hex
 F_MASK = 1 << 16
@@ -807,6 +809,105 @@ def case_trace():
     case.save()
 
 
+def case_test_mode():
+    case = Case("test_mode")
+    analyzer = model.Analyzer()
+    analyzer.window = [65535] * 256
+    analyzer.trig_upper_en = True
+    analyzer.trig_lower_en = True
+    rng = random.Random(1010)
+
+    # One impulse per half, alternately strong and weak, so every bin of a frame lies between (a - b)^2 and
+    # (a + b)^2 and a single PERSIST_CFG band sends all of them to count bank 1
+    def impulses(amplitudes):
+        out = []
+        for amplitude in amplitudes:
+            half = [(0, 0)] * 128
+            angle = rng.uniform(0.0, 2.0 * math.pi)
+            half[rng.randrange(128)] = (clip16(amplitude * math.cos(angle)), clip16(amplitude * math.sin(angle)))
+            out += half
+        return out
+
+    reset_frame = 4
+    first = impulses([24000, 9000, 26000, 8500, 22000, 10000])
+    spectra = probe(analyzer, first)
+    if len(spectra) != reset_frame + 1:
+        raise ValueError("test_mode: session 0 must end with the frame that the reset hits")
+    levels = [entry.L for result in spectra for entry in result.bins]
+    if max(levels) - min(levels) >= 16384:
+        raise ValueError("test_mode: the bins of session 0 span more than two persistence levels")
+    # Levels 2 and 3, 8192 steps each, centred on the session's range
+    shift = 13
+    persist_cfg = (shift << 16) | max(0, (min(levels) + max(levels)) // 2 - (3 << shift))
+    analyzer.persist_cfg = persist_cfg
+    if any(model.persist_level(L, analyzer.persist_base, shift) not in (2, 3) for L in levels):
+        raise ValueError("test_mode: a bin of session 0 falls outside count bank 1")
+
+    # Bin 0 always violates, so trigger is high in cycle 6 of every frame, the cycle that the reset hits
+    design_mask(analyzer, spectra, quiet=[0, 1], upper_margin=150, lower_bins=range(40, 48), lower_margin=900)
+    analyzer.mask[0] &= 0xFFFF
+    analyzer.burst_cfg = 0xFFFF_FFFF
+
+    case.block(B_MEMORY)
+    case.load_memories(analyzer)
+
+    # Distinct words in bank 1, so that a count written into another bin's word shows
+    analyzer.clear_counts()
+    case.block(B_PRELOAD)
+    for k in range(256):
+        word = ((0x4000 + 89 * k) << 16) | (0x0100 + 61 * k)
+        analyzer.counts[1][k] = word
+        case.write(COUNTS + 4 * (0x100 | k), word)
+
+    case.block(B_SETUP)
+    case.configure(analyzer, 0x1F)
+    case.params[P_CASE] = (reset_frame, "frame whose first bin meets the test-mode reset")
+    counted = copy.deepcopy(analyzer)
+    frames = case.session(analyzer, first)
+    if analyzer.violation_count < 3 * len(frames):
+        raise ValueError("test_mode: too few violations in session 0")
+
+    case.block(B_RESET_VALUES)
+    for address, value in ((CTRL, 0), (STATUS, 0x1F), (IRQ_STATUS, 0), (IRQ_ENABLE, 0),
+                           (PERSIST_CFG, 0x000B0000), (BURST_CFG, 0xFFFFFFFF), (FRAME_COUNT, 0),
+                           (STALL_COUNT, 0), (STREAM_COUNT, 0), (VIOLATION_COUNT, 0), (RESULT, 0),
+                           (RESULT_STATUS, 0), (POWER_LO, 0), (POWER_HI, 0), (TRACE_POS, 0), (TRACE, 0)):
+        case.read(address, value)
+
+    # The reset meets the last bins of the frame before, so the counts are listed bin by bin from that frame on
+    for frame in frames[:reset_frame - 1]:
+        for entry in frame.result.bins:
+            counted._count_up(entry.level, entry.k)
+    case.block(B_PREFIX_BASE)
+    for k in range(256):
+        case.read(COUNTS + 4 * (0x100 | k), counted.counts[1][k])
+    case.block(B_PREFIX)
+    for frame in frames[reset_frame - 1:]:
+        for entry in frame.result.bins:
+            counted._count_up(entry.level, entry.k)
+            bank = entry.level >> 1
+            case.read(COUNTS + 4 * ((bank << 8) | entry.k), counted.count_word(bank, entry.k))
+
+    # After the reset: a tone over noise, counted from a clear
+    analyzer.reset()
+    analyzer.persist_cfg = persist_cfg
+    analyzer.burst_cfg = 0xFFFF_FFFF
+    analyzer.trig_upper_en = True
+    analyzer.trig_lower_en = True
+    analyzer.clear_counts()
+    second_frames = 4
+    second = synthesize(128 * (second_frames + 1), rng, noise=400, tones=[(53.0, 11000, 0.6), (171.5, 2500, 1.3)])
+    case.block(B_SETUP2)
+    case.configure(analyzer, 0x1F)
+    case.session(analyzer, second)
+
+    case.block(B_FINAL)
+    final_registers(case, analyzer, second_frames)
+    case.read(STREAM_COUNT, 0)
+    case.read_counts(analyzer)
+    case.save()
+
+
 CASES = {
     "workload": case_workload,
     "regs": case_regs,
@@ -817,6 +918,7 @@ CASES = {
     "rates": case_rates,
     "saturation": case_saturation,
     "trace": case_trace,
+    "test_mode": case_test_mode,
 }
 
 
