@@ -83,7 +83,7 @@ Address map
 byte address     words   region
 ===============  ======  ==========================================================================
 0x0000-0x00FF    64      registers
-0x0100-0x01FF            reserved for the channel-power extension (ERROR in this revision)
+0x0100-0x01FF    64      channel power in the drop revision, ERROR in the base revision
 0x0400-0x07FF    256     mask, word ``k``: upper limit [31:16], lower limit [15:0]
 0x0800-0x0BFF    256     window, word ``n``: [15:0]; [31:16] reads 0 and ignores writes
 0x2000-0x3FFF    2048    counts, word ``{level[3:1], k}``: level ``{level[3:1],0}`` in [15:0], ``{level[3:1],1}`` in [31:16]
@@ -121,11 +121,58 @@ offset   name             access  reset        contents
 =======  ===============  ======  ===========  =============================================================
 
 Bits not listed, and offsets without a register, read 0 and ignore writes. A write to a read-only register is ignored and answered OKAY. Reads
-have no side effect, except that a read of ``POWER_LO`` latches ``POWER_HI`` from the same frame. A 32-bit
+have no side effect, except that a read of ``POWER_LO`` latches ``POWER_HI`` from the same frame (and, in the drop
+revision, a read of ``BAND_SUM_LO`` latches ``CHAN_SUM_HI``). A 32-bit
 counter wraps; the 16-bit fields of ``STREAM_COUNT`` and ``RESULT_STATUS`` saturate. ``CLEAR_STATS`` zeroes
 ``STALL_COUNT``, ``STREAM_COUNT``, ``VIOLATION_COUNT`` and the lost-result count. ``FRAME_COUNT`` is cleared only by
 a core reset, because it numbers the frames. IRQ_STATUS bits are set by their events and cleared by writing 1. An event in the same cycle
-as the clearing write wins. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` through a two-flop synchronizer in hclk.
+as the clearing write wins. ``irq`` follows ``IRQ_STATUS & IRQ_ENABLE`` through a two-flop synchronizer in hclk. In
+the drop revision the synchronizer carries the OR of that and ``CHAN_IRQ_STATUS & CHAN_IRQ_ENABLE``.
+
+Channel-power registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These registers exist in the drop revision only. The arithmetic, the frames to which settings apply and the
+publication of results are given in Desman-RTSA specification (Channel power). Band ``b`` runs from 0 to 3, and
+``S``, ``LEVEL`` and ``RATIO`` are that band's sum, level and ratio of the latest published frame.
+
+==============  ===============  ======  ===========  ==========================================================
+offset          name             access  reset        contents
+==============  ===============  ======  ===========  ==========================================================
+0x100           CHAN_CFG         RW      0            [1:0] MAIN, the main band, [31:16] MAIN_MIN, the lowest
+                                                      main-band level at which ratios are formed
+0x104           CHAN_STATUS      RO      0            [3:0] OVER, [7:4] RATIO_VALID, [11:8] ENABLED, one bit per
+                                                      band, [31:16] sequence number of the frame
+0x108           CHAN_IRQ_STATUS  RW1C    0            [3:0] LIMIT, one per band, [4] CHAN_RESULT
+0x10C           CHAN_IRQ_ENABLE  RW      0            one enable per CHAN_IRQ_STATUS bit
+0x110           CHAN_SUM_HI      RO      0            [7:0] ``S[39:32]``, [9:8] band, [31:16] sequence number of
+                                                      the frame, as latched by the last read of a BAND_SUM_LO
+0x120 + 8b      BAND_CFG0-3      RW      0x0000_FF00  [7:0] LOW, [15:8] HIGH, [16] ENABLE; copied at the frame
+                                                      start
+0x124 + 8b      BAND_LIMIT0-3    RW      0x0000_FFFF  [15:0] LIMIT, [16] ADJACENT
+0x140 + 8b      BAND_SUM_LO0-3   RO      0            ``S[31:0]``; a read latches CHAN_SUM_HI
+0x144 + 8b      BAND_LEVEL0-3    RO      0            [15:0] LEVEL, [31:16] RATIO (two's complement)
+==============  ===============  ======  ===========  ==========================================================
+
+The band registers therefore sit at 0x120, 0x128, 0x130 and 0x138 (``BAND_CFG``), 0x124 to 0x13C
+(``BAND_LIMIT``), 0x140 to 0x158 (``BAND_SUM_LO``) and 0x144 to 0x15C (``BAND_LEVEL``). The rules of the base
+registers hold: unlisted bits and offsets read 0 and ignore writes, and a write to a read-only register is
+answered OKAY and ignored. ``MAIN_MIN`` is unsigned, in the units of ``LEVEL``. ``LIMIT`` is unsigned when
+``ADJACENT`` is 0 and two's complement when it is 1. A limit of D dB is ``round(D * 1024 / (10*log10(2)))``, so
+-45 dB relative to the main band is -15,307 (0xC435).
+
+A typical set-up for a main channel with a neighbour on each side writes ``BAND_CFG`` of three bands with their
+edges and ``ENABLE``, ``CHAN_CFG`` with the main band and a ``MAIN_MIN`` above the neighbours' noise level plus
+the size of their limit, ``BAND_LIMIT`` of the main band with an absolute limit and of both neighbours with
+``ADJACENT`` and the ratio limit, and ``CHAN_IRQ_ENABLE`` with the ``LIMIT`` bits.
+
+Each of these writes applies from its own frame, so the frames around a set-up can mix old and new settings. After
+the last write, software reads ``FRAME_COUNT`` and takes its low 16 bits as N. Frame N+1 is the first that is
+certain to start after that read, so results with a sequence number of N+1 or later (modulo 2^16) use only the
+new settings. Software therefore clears ``CHAN_IRQ_STATUS`` once ``CHAN_STATUS`` shows such a frame. The clear
+also removes the ``LIMIT`` bits of that frame, so software reads ``CHAN_STATUS`` once more after it and takes the
+violations of the latest frame from ``OVER``. For example, if ``FRAME_COUNT`` reads 0x0001_FFFF after the last
+write, the first clean result carries sequence number 0x0000.
 
 Where requests meet
 -------------------
@@ -161,4 +208,58 @@ input slower than 70 MS/s                      zero slots between frames; no fra
                                                samples, and nothing is compared, counted or streamed for them
 stream FIFO not empty at a frame's first bin   the frame is dropped whole and counted
 stream FIFO full during a frame                the frame is cut with TLAST and the truncated flag, and counted
+=============================================  ============================================================
+
+In the drop revision the channel-power unit adds these cases. A frame's start and end are the cycles in which its
+positions 0 and 255 are in the FFT output register.
+
+=============================================  ============================================================
+case                                           outcome
+=============================================  ============================================================
+BAND_CFG write taken before the frame start    the frame uses it
+BAND_CFG write taken in the frame-start        the next frame uses it; this frame keeps the bands it
+cycle or later in the frame                    started with
+CHAN_CFG or BAND_LIMIT write taken before      the frame's ratios and checks use it
+the frame end
+CHAN_CFG or BAND_LIMIT write reaching the      the next frame's ratios and checks use it
+unit in the frame-end cycle or later
+CHAN_CFG or BAND_LIMIT write reaching the      held in wait states and taken in cycle 10 (up to 10
+unit in cycles 0 to 9 after the end of a       clk_core cycles), then as the row above
+frame with a band enabled
+BAND_LIMIT written at positions 0 to 254 of a  that frame has the old bands and the new limits
+frame, BAND_CFG at its position 0 or later
+set-up written in several transfers            each register applies from its own frame, so a frame can
+                                               mix old and new settings; results from sequence number
+                                               N+1 on, with N read from FRAME_COUNT after the last write,
+                                               have only the new ones
+setting write while no frame is in the FFT     the next frame uses it
+read of a result while a frame is published    the old or the new frame, whole; every result changes in
+                                               the one publication cycle
+read of BAND_SUM_LO while a frame is           BAND_SUM_LO and the latched CHAN_SUM_HI come from one frame
+published
+BAND_SUM_LO of two bands read in turn          CHAN_SUM_HI holds the band read last
+CHAN_IRQ_STATUS clear in the cycle its bit     the bit stays set
+is set again
+LIMIT and CHAN_RESULT set by one frame         both are set
+IRQ_STATUS and CHAN_IRQ_STATUS events in one   both are set; irq rises if either is enabled
+cycle
+results not read before the next publication   overwritten; the sticky LIMIT bits keep every violation
+frame dropped or cut at the stream output      summed, checked and published in full
+zero slot (no frame)                           nothing is summed or published
+frame with no band enabled at its start        nothing is published: sums, levels, CHAN_STATUS and the
+                                               interrupt bits keep the previous frame's
+adjacent band while the main band is disabled  RATIO 0, RATIO_VALID 0, never OVER
+MAIN names a band that is disabled             as above for every band
+main band enabled, its LEVEL below MAIN_MIN    RATIO 0 and RATIO_VALID 0 for every band, no adjacent band
+                                               over; a band that is not adjacent is checked on its level
+CHAN_STATUS, other results, CHAN_STATUS read   the sequence numbers differ, or the first ENABLED is 0 at
+across a publication                           the first publication after a core reset; read again
+bands overlap                                  each bin adds to every band that contains it
+core reset during a frame                      the frame is lost; every channel-power register and result
+                                               returns to its reset value
+hresetn during a read of BAND_SUM_LO           the response is lost; CHAN_SUM_HI is latched if the request
+                                               had crossed
+unused offset in 0x0100-0x01FF                 reads 0, ignores writes, OKAY
+any access to 0x0100-0x01FF in the base        ERROR
+revision
 =============================================  ============================================================

@@ -9,8 +9,9 @@ violated the mask. Software reaches registers and memories over AHB-Lite.
 
 The block is one flat hardened level, ``desman_rtsa``, in IHP SG13G2 with 16 SRAM macros. The ports and the
 register map are in the interface specification (Desman-RTSA interface). This document gives the arithmetic,
-the timing of the pipeline and the rules for start, stop and reset. The reference model implements this
-document bit for bit.
+the timing of the pipeline and the rules for start, stop and reset. Desman-RTSA is delivered in two revisions.
+The drop revision adds the unit described in Channel power and changes nothing else, and every other section holds
+for both. The reference model implements this document bit for bit, with the channel-power unit behind a switch.
 
 Clocks and resets
 -----------------
@@ -288,7 +289,8 @@ Register and memory access
 The bridge carries each AHB transfer into ``clk_core`` with a four-phase request and acknowledge handshake. The
 held address, write data, direction and read data are not reset, and are loaded only while request and
 acknowledge are both low. Every value that software reads as one item fits one 32-bit word, or its upper word is
-latched when its lower word is read (``POWER_LO`` and ``POWER_HI``).
+latched when its lower word is read (``POWER_LO`` and ``POWER_HI``, and in the drop revision ``BAND_SUM_LO`` and
+``CHAN_SUM_HI``).
 
 The mask, window and count memories are read in every cycle while their unit is engaged, so AHB reaches them
 only while the unit's idle bit is set (and for counts, no clear is running). Any other access to them gets an
@@ -298,7 +300,9 @@ Resets
 ------
 
 A reset of ``clk_core`` alone clears the datapath, the FIFOs, the counters and the registers, holds
-``s_iq_tready``, ``m_spec_tvalid`` and ``trigger`` low, and keeps the memories' contents. The AHB slave answers
+``s_iq_tready``, ``m_spec_tvalid`` and ``trigger`` low, and keeps the memories' contents. A frame in flight is
+lost. Those of its bins that were already counted keep their counts, and they are always the frame's first bins
+in stream order. The AHB slave answers
 ERROR while the core is in reset, when the core enters reset during an access, and for up to 12 ``hclk`` cycles
 after ``rst_core_n`` rises. An access whose address phase lies in the first ``hclk`` cycle after ``rst_core_n``
 rises always gets ERROR. One that starts 12 or more cycles later runs. The window is that long for a very short
@@ -313,11 +317,222 @@ it rises. It then holds that transfer in wait states for 16 ``hclk`` cycles, lon
 in flight before the reset to be acknowledged and released, and raises its request only after it has seen the
 acknowledge low. A short reset can therefore never pair a new transfer with the old acknowledge.
 
+Channel power (drop revision)
+-----------------------------
+
+The drop revision adds a channel-power unit, ``rtsa_chanpower``. In every frame it sums the linear power of four
+programmable bands of bins, converts each sum to a level, checks each band against a limit and relates each band
+to a main band, which gives the adjacent-channel ratio. The customer has not yet approved the adjacent-channel
+definition, so the band edges, the main band and the role of every other band are all set by registers. The
+base revision has no such unit and answers ERROR in 0x0100 to 0x01FF.
+
+The unit takes ``P`` at cycle 2 together with its frame-valid bit, position and sequence number, the same tap as
+the burst unit. It therefore sums every frame that leaves the FFT, whether or not the other units are engaged
+and whether the stream sends, drops or cuts the frame. Slots without a frame are ignored. No run bit of ``CTRL``
+affects it. The unit is a branch off the detector and adds no stage to the mask, trigger or stream path, so the
+trigger latency stays 6 cycles and the analyzer still delivers one spectrum every 256 cycles. The registers are
+listed in the interface specification (Channel-power registers).
+
+Bands
+~~~~~
+
+Band ``b`` (0 to 3) is set by ``LOW``, ``HIGH`` and ``ENABLE`` in ``BAND_CFG``. The edges are natural bin indices
+``k`` from 0 to 255 and both are inclusive. Bins arrive in bit-reversed order, so the unit forms ``k =
+bitrev8(p)`` from the position before it compares. Bin ``k`` is in an enabled band when::
+
+    LOW <= k <= HIGH              if LOW <= HIGH
+    k >= LOW or k <= HIGH         if LOW > HIGH
+
+A reversed band (``LOW > HIGH``) wraps through bin 255 to bin 0. Because the input is complex baseband, bins 128
+to 255 are the negative frequencies, and a channel centred on DC is exactly such a band. A band holds
+``((HIGH - LOW) mod 256) + 1`` bins, from one (``LOW = HIGH``) to all 256 (``LOW = 0`` and ``HIGH = 255``, or
+``LOW = HIGH + 1``), so an enabled band is never empty. A disabled band contains no bin. Bands may overlap, and a
+bin that lies in several bands adds to each of them.
+
+====  =====  ======================  ====================================================================
+LOW   HIGH   bins                    note
+====  =====  ======================  ====================================================================
+1     3      1, 2, 3                 positions 64, 128 and 192, that is bins 2, 1 and 3 in that order
+10    10     10                      one bin, at position 80
+250   5      250 to 255, 0 to 5      12 bins around DC
+0     255    all                     the sum equals the frame power ``F`` of the same frame
+====  =====  ======================  ====================================================================
+
+Sum and level
+~~~~~~~~~~~~~
+
+The band sum ``S`` is the total of ``P`` over the band's bins in one frame, a 40-bit unsigned value. ``P`` is at
+most 2^31 (both parts at -32768), so even a band of 256 bins at full scale reaches only 2^39
+(0x80_0000_0000). The 40 bits hold that, and the sum never wraps or saturates. ``S`` has the width of ``F``, and a
+band of all 256 bins gives ``S = F``.
+
+The level is the frame log power of the sum, in the units and with the formula of ``G``::
+
+    LEVEL = 0                     if S = 0
+    LEVEL = 1024*e + m            otherwise, where e = floor(log2(S)) and m = the 10 bits after the leading one
+
+One step is 1/1024 octave (0.00294 dB), so one dB is about 340.17 steps and ``LEVEL`` runs from 0 to 39,936.
+
+==============  ========  ===============  ===================
+S               LEVEL     10*log10(S)      LEVEL in dB
+==============  ========  ===============  ===================
+0 or 1          0         (none) or 0      0
+3               1,536     4.771            4.515
+1,000,000       20,385    60.000           59.927
+2^36            36,864    108.371          108.371
+2^39            39,936    117.402          117.402
+==============  ========  ===============  ===================
+
+Read as dB (``LEVEL * 10*log10(2) / 1024``), the level is never high and is low by less than 0.2621 dB against
+``10*log10(S)``. The mantissa stands for ``log2(1 + x)`` by ``x``, which is up to 0.08607 octave low near ``x =
+0.4427``, and the truncation adds less than 1/1024 octave. The two add up just below a mantissa step, so S =
+188,671 gives ``LEVEL`` 17,857, or 52.4950 dB against 52.7571 dB (0.26201 dB low), and the worst sum,
+396,479,168,511, reads 0.26204 dB low. Software that needs better accuracy reads the sum. Note that the level
+never decreases as the sum grows. A limit written as the level of a linear threshold ``T`` (``LIMIT =
+LEVEL(T)``) therefore flags only sums above ``T``, and misses only sums within one step of ``T`` (at most 2^-10 of
+``T``, or 0.0042 dB, for ``T`` of 1024 or more).
+
+Ratio
+~~~~~
+
+``MAIN`` in ``CHAN_CFG`` names the main band, and ``MAIN_MIN`` is the lowest main-band level at which ratios
+are formed. Every band gets a ratio to the main band in the same units::
+
+    RATIO = sat16(LEVEL - LEVEL of the main band)    if the band and the main band are enabled
+                                                     and the main band's LEVEL >= MAIN_MIN
+    RATIO = 0                                        otherwise
+
+``sat16`` clamps to -32,768 and 32,767 (about -96.3 and +96.3 dB). ``RATIO_VALID`` is set in the first case. The
+main band itself has a ratio of 0, which is valid while its level is at least ``MAIN_MIN``.
+
+A burst radio is silent between bursts. In those frames every band sums 0 or only noise, the levels are about
+equal, and every ratio is near 0 dB, far above any adjacent-channel limit. ``MAIN_MIN`` keeps such frames out of
+the checks. Below it every ``RATIO`` and ``RATIO_VALID`` is 0 and no adjacent band is checked, while a band that is
+not adjacent is still checked against its level. The reset value 0 lets every level through, so software that
+uses adjacent bands must set ``MAIN_MIN``. A good value is the neighbours' noise level plus the size of their
+limit, because noise alone can then never exceed the limit. With ``MAIN_MIN`` at 0, an enabled main band whose sum
+is 0 has a level of 0, the same as a sum of 1, and every ratio equals the band's own level. Any ``MAIN_MIN`` of 1
+or more makes the ratios of such a frame invalid.
+
+While both sums are nonzero and the ratio is not clipped, the ratio lies within 0.2621 dB of ``10*log10(S /
+S_main)`` either way, since each level is low by less than that. Outside those cases the bound does not hold. For
+example, a band of 2^36 against a main band of 1 reads 32,767 (96.33 dB) for 108.37 dB. A band weaker than the
+main band has a ratio of 0 or less. The ratio is negative once the band's sum is nonzero and the main band is more
+than 1 + 2^-10 times as strong, because closer sums can share a level (2,048 and 2,049 both give 11,264, a ratio
+of 0).
+
+Limit check
+~~~~~~~~~~~
+
+Each band has a 16-bit ``LIMIT`` and an ``ADJACENT`` bit in ``BAND_LIMIT``. A band is checked against its level
+unless it is marked adjacent, in which case it is checked against its ratio to the main band::
+
+    OVER = ENABLE and LEVEL > LIMIT         if ADJACENT = 0   (LIMIT unsigned)
+    OVER = RATIO_VALID and RATIO > LIMIT    if ADJACENT = 1   (LIMIT two's complement)
+
+``ENABLE`` here, and in the ratio, is the one copied at the frame's start. As with the mask's upper limit, a value
+equal to the limit passes. An adjacent band is not checked while the main band is disabled or below ``MAIN_MIN``.
+There is no lower limit. ``LIMIT = 0xFFFF``, the reset value, never flags a band that is not adjacent.
+
+For example, let band 2 be the main band (bins 120 to 136) and bands 1 and 3 its neighbours (bins 103 to 119 and
+137 to 153), both adjacent, with a limit of -45 dB, ``LIMIT = round(-45 * 1024 / (10*log10(2))) = -15,307``
+(0xC435). Between bursts each neighbour carries noise of about 2^20 (level 20,480), so ``MAIN_MIN`` is set to
+35,840 (0x8C00, a main sum of 2^35), just above 20,480 + 15,307. A burst frame with sums 2^21, 2^36 and 2^22 in
+bands 1, 2 and 3 gives levels 21,504, 36,864 and 22,528. The main band is above ``MAIN_MIN``, the ratios are
+-15,360 (-45.15 dB) and -14,336 (-42.14 dB), and band 3 is over its limit while band 1 is not. In a frame between
+bursts the main band sums 0 or about 2^20, which is below ``MAIN_MIN``, so no ratio is formed and no ``LIMIT`` bit
+is set. With ``MAIN_MIN`` left at 0, a silent frame would give ratios of 0, above -15,307, and set ``LIMIT`` 1 and
+3 in every frame between bursts.
+
+Settings
+~~~~~~~~
+
+A write never changes a frame half way. ``BAND_CFG`` (edges and enable) is copied at the frame start, the cycle
+in which the frame's position 0 is in the FFT output register, and the copy serves the whole frame. The copy takes
+the registers as they stand at the start of its cycle, so a write taken in an earlier cycle is in it, and a write
+taken in the frame-start cycle or later first applies to the next frame.
+
+``CHAN_CFG`` and ``BAND_LIMIT`` (main band, ``MAIN_MIN``, limits and roles) serve the ratios and checks of a
+frame, which are formed in cycles 0 to 9 after its end. Here, as in Results, cycle 0 is the cycle in which the
+frame's position 255 is in the FFT output register. These registers are not copied. Instead, a write of either
+that reaches the unit in cycles 0 to 9 after the end of a frame with a band enabled is held in wait states and
+taken in cycle 10, which adds at most 10 ``clk_core`` cycles to the transfer. A write taken before cycle 0
+therefore applies to the frame's checks, and one that reaches the unit in cycle 0 or later applies to the next
+frame's.
+
+Within one frame this gives two windows. A ``CHAN_CFG`` or ``BAND_LIMIT`` write that reaches the unit at positions
+0 to 254 applies to the frame's checks, and a ``BAND_CFG`` write at position 0 or later applies to the next frame
+only. For example, a ``BAND_CFG`` write and a ``BAND_LIMIT`` write both at position 100 give the frame its old
+bands and its new limits. If the ``BAND_LIMIT`` write comes at position 255 instead, the frame keeps its old bands
+and its old limits. Writes between frames count for the next frame. A read returns the written value once the
+write has completed.
+
+Settings written in several transfers apply register by register, each at its own point, and nothing marks a
+frame that saw only part of them. If the four ``BAND_CFG`` writes of a new set-up straddle a frame start, that
+frame is summed over some old and some new bands, and a main band moved ahead of its neighbours can set their
+``LIMIT`` bits. The interface specification (Channel-power registers) gives the rule by which software finds the
+first frame with only the new settings.
+
+Results
+~~~~~~~
+
+A frame for which at least one band was enabled at its start is published in cycle 20, counting the cycle in which
+its position 255 is in the FFT output register as cycle 0. From that cycle on, ``BAND_SUM_LO``, ``BAND_LEVEL`` and
+``CHAN_STATUS`` belong to the new frame, and its ``CHAN_IRQ_STATUS`` bits are set. Frames leave the FFT at least
+256 cycles apart, so a result stands for 256 cycles at least. A band that was disabled has a sum, level and ratio
+of 0 and no flags.
+
+A frame with no band enabled at its start publishes nothing. Its sums, levels, ratios, ``OVER``,
+``RATIO_VALID``, ``ENABLED``, main band and sequence number are not loaded, no ``CHAN_IRQ_STATUS`` bit is set,
+and the previous results stand. For example, frame n is published with band 0 over its limit, and software then
+clears ``ENABLE`` before frame n+1 starts. After frame n+1, ``CHAN_STATUS`` still shows sequence number n with
+``OVER`` 1, and ``CHAN_RESULT`` is not set again.
+
+After a core reset, sums, levels, ratios and ``CHAN_STATUS`` read 0 until the first publication, and
+``CHAN_SUM_HI`` holds only the band number of a ``BAND_SUM_LO`` read. ``ENABLED`` is then 0, while a published
+frame always has one of its bits set.
+
+All results change in the publication cycle only, so one read returns one frame. The 40-bit sum follows the rule
+of ``POWER_LO``: a read of ``BAND_SUM_LO`` latches bits [39:32] of the same sum into ``CHAN_SUM_HI``, together with
+the band number and the frame's sequence number (bits [15:0]). ``CHAN_SUM_HI`` serves all four bands and holds the
+band read last.
+
+Software that reads several words and needs them from one frame reads ``CHAN_STATUS`` first and last. It keeps the
+words read in between if the two sequence numbers agree and ``ENABLED`` is nonzero in the first read, and
+otherwise reads them again. The test of ``ENABLED`` matters at the first publication after a core reset, where the
+reset state and frame 0 both carry sequence number 0. For example, software enables band 0, sets ``CAPTURE_RUN``
+and reads ``CHAN_STATUS`` (0) and ``BAND_SUM_LO0`` (0), frame 0 is published, and ``BAND_LEVEL0`` and
+``CHAN_STATUS`` (sequence number 0, ``ENABLED`` 0x1) follow. The sequence numbers agree, but the first ``ENABLED``
+is 0, so the zero sum is not taken for frame 0's.
+
+Interrupt
+~~~~~~~~~
+
+``CHAN_IRQ_STATUS`` has one sticky ``LIMIT`` bit per band, set by a publication in which the band is over its
+limit, and ``CHAN_RESULT``, set by every publication. Writing 1 clears a bit. An event in the same cycle as the
+clearing write wins, as in ``IRQ_STATUS``. ``CHAN_IRQ_ENABLE`` holds one enable per bit. ``irq`` is high while any
+enabled bit of ``IRQ_STATUS`` or of ``CHAN_IRQ_STATUS`` is set. Both feed the one core flip-flop that crosses into
+hclk, so the drop adds no crossing and no port. ``OVER`` in ``CHAN_STATUS`` shows the latest frame only.
+
+Resets
+~~~~~~
+
+A reset of ``clk_core`` alone returns every channel-power register to its reset value and clears the sums, the
+copies, the results, ``CHAN_SUM_HI`` and the interrupt bits. A frame in progress is lost and never published. A
+reset of ``hclk`` alone leaves the unit running as the rest of the analyzer, with ``irq`` low while ``hresetn`` is
+low. A read of ``BAND_SUM_LO`` whose request had crossed before the reset still latches ``CHAN_SUM_HI``.
+
 Test
 ----
 
 Full scan uses eight chains stitched by placement. ``scan_en`` drives the test pin of every clock gate, and
 ``test_mode`` bypasses the core reset synchronizer. Until stitching, ``scan_out`` is tied low in the RTL.
+
+With ``test_mode`` high and ``scan_en`` low the analyzer works as in operation, except that the core reset
+follows ``rst_core_n`` directly. It is asserted at once, as always, and released as ``rst_core_n`` rises, two
+``clk_core`` cycles (14.3 ns) earlier than through the synchronizer. A pulse between two rising edges therefore
+resets the core without any clock edge in reset. The AHB ERROR window after a core reset (see Resets) ends one or
+two ``hclk`` cycles earlier than in operation, because 14.3 ns hold one or two ``hclk`` edges.
 
 Size
 ----
@@ -326,4 +541,5 @@ The first synthesis counted logic cells per unit (buffers and ties aside). With 
 held about 43,000 logic cells, and the FFT alone 22,000 to 26,000 depending on the width, mostly its three complex
 multipliers. ``TWIDDLE_WIDTH`` is therefore 12, the smallest width the plan accepts and the one nearest 30,000
 cells, and the planned size of the base is corrected to about 41,000 logic cells. The runs record (First synthesis
-and the twiddle width) has the counts.
+and the twiddle width) has the counts. The size of the channel-power unit and its area in the frozen
+outline are derived in Desman-RTSA channel-power plan (Size).

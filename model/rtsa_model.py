@@ -212,6 +212,202 @@ def frames_from_samples(samples):
     return [samples[HALF_SIZE * f:HALF_SIZE * f + FRAME_SIZE] for f in range(count)]
 
 
+# Channel power (drop revision)
+
+BANDS = 4
+
+# Results show from this cycle on, counted from the last bin in the FFT output register
+CHAN_PUBLISH_CYCLE = 20
+
+CHAN_CFG = 0x100
+CHAN_STATUS = 0x104
+CHAN_IRQ_STATUS = 0x108
+CHAN_IRQ_ENABLE = 0x10C
+CHAN_SUM_HI = 0x110
+BAND_CFG = 0x120
+BAND_LIMIT = 0x124
+BAND_SUM_LO = 0x140
+BAND_LEVEL = 0x144
+BAND_STRIDE = 8
+
+BAND_CFG_RESET = 0x0000_FF00
+BAND_LIMIT_RESET = 0x0000_FFFF
+CHAN_RESULT = 1 << 4
+
+
+def band_contains(low, high, k):
+    # A reversed band wraps through bin 255 to bin 0
+    if low <= high:
+        return low <= k <= high
+    return k >= low or k <= high
+
+
+def band_size(low, high):
+    return ((high - low) & 0xFF) + 1
+
+
+def band_fields(word):
+    return word & 0xFF, (word >> 8) & 0xFF, bool(word >> 16 & 1)
+
+
+def limit_fields(word):
+    return word & 0xFFFF, bool(word >> 16 & 1)
+
+
+def band_sums(band_words, powers):
+    sums = [0] * BANDS
+    bands = [band_fields(word) for word in band_words]
+    for pos, power in enumerate(powers):
+        k = BITREV8[pos]
+        for b, (low, high, enable) in enumerate(bands):
+            if enable and band_contains(low, high, k):
+                sums[b] += power
+    return sums
+
+
+def band_over(level, ratio, ratio_valid, enable, limit, adjacent):
+    if adjacent:
+        return ratio_valid and ratio > to_signed16(limit)
+    return enable and level > limit
+
+
+@dataclass(slots=True)
+class ChannelResult:
+    seq: int
+    main: int
+    enabled: list
+    sums: list
+    levels: list
+    ratios: list
+    ratio_valid: list
+    over: list
+
+
+class ChannelPower:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.main = 0
+        self.main_min = 0
+        self.band_cfg = [BAND_CFG_RESET] * BANDS
+        self.band_limit = [BAND_LIMIT_RESET] * BANDS
+        self.irq_enable = 0
+        self.irq_status = 0
+        self.frame_bands = None
+        self.latest = None
+        self.sum_hi = 0
+
+    # Settings
+
+    def write(self, address, word):
+        word &= 0xFFFFFFFF
+        if address == CHAN_CFG:
+            self.main = word & 0x3
+            self.main_min = (word >> 16) & 0xFFFF
+        elif address == CHAN_IRQ_STATUS:
+            self.irq_status &= ~word & 0x1F
+        elif address == CHAN_IRQ_ENABLE:
+            self.irq_enable = word & 0x1F
+        elif BAND_CFG <= address < BAND_SUM_LO and address % 4 == 0:
+            b, slot = divmod(address - BAND_CFG, BAND_STRIDE)
+            if slot == 0:
+                self.band_cfg[b] = word & 0x1_FFFF
+            else:
+                self.band_limit[b] = word & 0x1_FFFF
+
+    def set_band(self, b, low, high, enable=True):
+        self.write(BAND_CFG + BAND_STRIDE * b, (int(bool(enable)) << 16) | ((high & 0xFF) << 8) | (low & 0xFF))
+
+    def set_limit(self, b, limit, adjacent=False):
+        self.write(BAND_LIMIT + BAND_STRIDE * b, (int(bool(adjacent)) << 16) | (limit & 0xFFFF))
+
+    def set_main(self, main, main_min=0):
+        self.write(CHAN_CFG, ((main_min & 0xFFFF) << 16) | (main & 0x3))
+
+    # Results
+
+    @property
+    def status(self):
+        result = self.latest
+        if result is None:
+            return 0
+        word = (result.seq & 0xFFFF) << 16
+        for b in range(BANDS):
+            word |= (int(result.over[b]) << b) | (int(result.ratio_valid[b]) << (4 + b))
+            word |= int(result.enabled[b]) << (8 + b)
+        return word
+
+    @property
+    def irq_request(self):
+        return bool(self.irq_status & self.irq_enable)
+
+    def read(self, address):
+        if address == CHAN_CFG:
+            return (self.main_min << 16) | self.main
+        if address == CHAN_STATUS:
+            return self.status
+        if address == CHAN_IRQ_STATUS:
+            return self.irq_status
+        if address == CHAN_IRQ_ENABLE:
+            return self.irq_enable
+        if address == CHAN_SUM_HI:
+            return self.sum_hi
+        if BAND_CFG <= address < BAND_SUM_LO and address % 4 == 0:
+            b, slot = divmod(address - BAND_CFG, BAND_STRIDE)
+            return self.band_cfg[b] if slot == 0 else self.band_limit[b]
+        if BAND_SUM_LO <= address < BAND_SUM_LO + BANDS * BAND_STRIDE and address % 4 == 0:
+            b, slot = divmod(address - BAND_SUM_LO, BAND_STRIDE)
+            result = self.latest
+            total = result.sums[b] if result is not None else 0
+            if slot == 4:
+                if result is None:
+                    return 0
+                return ((result.ratios[b] & 0xFFFF) << 16) | result.levels[b]
+            seq = result.seq if result is not None else 0
+            # A read of the lower word latches the upper word of the same sum
+            self.sum_hi = ((seq & 0xFFFF) << 16) | (b << 8) | ((total >> 32) & 0xFF)
+            return total & 0xFFFFFFFF
+        return 0
+
+    # One frame
+
+    def start_frame(self):
+        self.frame_bands = list(self.band_cfg)
+
+    def end_frame(self, seq, powers):
+        if self.frame_bands is None:
+            raise RuntimeError("end_frame without start_frame")
+        if len(powers) != FRAME_SIZE:
+            raise ValueError(f"frame has {len(powers)} powers, not {FRAME_SIZE}")
+        bands = self.frame_bands
+        self.frame_bands = None
+
+        # Main band, MAIN_MIN and limits as they stand at the frame end. The unit holds writes of them that
+        # arrive in cycles 0 to 9, so a write made after end_frame serves the next frame only.
+        main = self.main
+        limits = [limit_fields(word) for word in self.band_limit]
+
+        # A frame with no band enabled leaves every result and interrupt bit as it was
+        enabled = [band_fields(word)[2] for word in bands]
+        if not any(enabled):
+            return None
+        sums = band_sums(bands, powers)
+        levels = [frame_log(total) for total in sums]
+        main_valid = enabled[main] and levels[main] >= self.main_min
+        ratio_valid = [enabled[b] and main_valid for b in range(BANDS)]
+        ratios = [sat16(levels[b] - levels[main]) if ratio_valid[b] else 0 for b in range(BANDS)]
+        over = [band_over(levels[b], ratios[b], ratio_valid[b], enabled[b], *limits[b]) for b in range(BANDS)]
+
+        result = ChannelResult(seq & 0xFFFF, main, enabled, sums, levels, ratios, ratio_valid, over)
+        self.latest = result
+        for b in range(BANDS):
+            if over[b]:
+                self.irq_status |= 1 << b
+        self.irq_status |= CHAN_RESULT
+        return result
+
+
 # Analyzer
 
 @dataclass(slots=True)
@@ -239,12 +435,15 @@ class FrameResult:
     result: int = None
     result_lost: bool = False
     spectrum: list = field(default_factory=list)
+    channel: ChannelResult = None
 
 
 class Analyzer:
-    def __init__(self, width=TWIDDLE_WIDTH):
+    # drop=True builds the drop revision, with the channel-power unit in self.channel
+    def __init__(self, width=TWIDDLE_WIDTH, drop=False):
         _check_width(width)
         self.width = width
+        self.channel = ChannelPower() if drop else None
 
         # Memory contents survive a core reset, so they are set here only
         self.window = [65535] * FRAME_SIZE
@@ -276,6 +475,9 @@ class Analyzer:
 
         self.frame_count = 0
         self.violation_count = 0
+
+        if self.channel is not None:
+            self.channel.reset()
 
     # Registers
 
@@ -399,11 +601,17 @@ class Analyzer:
 
     # One frame through the pipeline
 
-    def frame(self, raw_samples, mask_on=True, persist_on=True, burst_on=True):
+    def frame(self, raw_samples, mask_on=True, persist_on=True, burst_on=True, during=None):
+        # during() stands for register writes taken from the frame-start cycle up to the cycle before the frame end.
+        # Writes made between two calls arrive at the frame end or later, and so serve the next frame.
         if len(raw_samples) != FRAME_SIZE:
             raise ValueError(f"frame has {len(raw_samples)} samples, not {FRAME_SIZE}")
         seq = self.frame_count
         self.frame_count = (seq + 1) & 0xFFFFFFFF
+        if self.channel is not None:
+            self.channel.start_frame()
+        if during is not None:
+            during(self)
 
         window = self.window
         windowed = []
@@ -449,6 +657,10 @@ class Analyzer:
             self.trace_pos = (self.trace_pos + 1) % TRACE_DEPTH
             self.trace_seq = seq
             result.result, result.result_lost = self.step_burst(result.G, seq)
+
+        # The channel-power unit sums every frame, whatever the other units and the stream do
+        if self.channel is not None:
+            result.channel = self.channel.end_frame(seq, [entry.P for entry in bins])
         return result
 
     def run(self, samples, **engaged):
@@ -488,6 +700,384 @@ def _float_flow_graph(x, np, scale=None, bias=0.0):
             out = out * factor[np.newaxis, :, :]
         v = out.reshape(-1)
     return v
+
+
+def _channel_self_test(model, check, rng, np):
+    bands = model.BANDS
+    stride = model.BAND_STRIDE
+
+    def unit_with(settings, limits=(), main=0):
+        unit = model.ChannelPower()
+        for b, (low, high, enable) in settings.items():
+            unit.set_band(b, low, high, enable)
+        for b, (limit, adjacent) in limits:
+            unit.set_limit(b, limit, adjacent)
+        unit.write(model.CHAN_CFG, main)
+        return unit
+
+    def publish(unit, powers, seq=0):
+        unit.start_frame()
+        return unit.end_frame(seq, powers)
+
+    # Band edges in natural bin order
+    examples = {(1, 3): {1, 2, 3}, (10, 10): {10}, (250, 5): set(range(250, 256)) | set(range(6)),
+                (0, 255): set(range(256)), (128, 127): set(range(256)), (255, 0): {255, 0}, (0, 0): {0}}
+    got = {edges: {k for k in range(FRAME_SIZE) if model.band_contains(*edges, k)} for edges in examples}
+    pairs = [(int(low), int(high)) for low, high in rng.integers(0, 256, size=(3000, 2))]
+    sizes = all(model.band_size(low, high) == sum(model.band_contains(low, high, k) for k in range(FRAME_SIZE))
+                for low, high in pairs + list(examples))
+    check("channel band edges", got == examples and sizes,
+          f"{len(examples)} listed bands and {len(pairs)} random edge pairs, bin counts match")
+
+    # Bit-reversed arrival: a distinct power at every position
+    powers = [pos + 1 for pos in range(FRAME_SIZE)]
+    unit = unit_with({0: (1, 3, True), 1: (10, 10, True), 2: (250, 5, True), 3: (0, 255, True)})
+    result = publish(unit, powers)
+    listed = result.sums == [129 + 65 + 193, 81, sum(model.BITREV8[k] + 1 for k in examples[(250, 5)]),
+                             sum(powers)]
+    arrival = [(pos, model.BITREV8[pos]) for pos in range(FRAME_SIZE) if model.band_contains(1, 3, model.BITREV8[pos])]
+    ordered = arrival == [(64, 2), (128, 1), (192, 3)]
+    check("channel bit reversal", listed and ordered,
+          f"sums {result.sums} for bins 1 to 3, 10, 250 to 5 and 0 to 255; bins 1 to 3 arrive as "
+          f"(position, bin) {arrival}")
+
+    # One-bin bands
+    single = True
+    for k in range(FRAME_SIZE):
+        unit.set_band(0, k, k)
+        result = publish(unit, powers)
+        single = single and result.sums[0] == model.BITREV8[k] + 1 and result.levels[0] == frame_log(result.sums[0])
+    check("channel one-bin band", single, "LOW = HIGH = k sums exactly the power at position bitrev8(k), every k")
+
+    # Full scale over 256 bins
+    full = [1 << 31] * FRAME_SIZE
+    unit = unit_with({0: (0, 255, True), 1: (7, 7, True)})
+    result = publish(unit, full, seq=0x1_2345)
+    low_word = unit.read(model.BAND_SUM_LO)
+    high_word = unit.read(model.CHAN_SUM_HI)
+    ok = (result.sums == [1 << 39, 1 << 31, 0, 0] and result.levels[:2] == [39936, 31744]
+          and low_word == 0 and high_word == 0x2345_0080 and unit.read(model.BAND_LEVEL) == 39936
+          and unit.read(model.BAND_LEVEL + stride) == 0xE000_7C00)
+    check("channel full scale", ok,
+          f"S = {result.sums[0]:#x}, LEVEL {result.levels[0]}, SUM_LO {low_word:#x}, CHAN_SUM_HI {high_word:#x}")
+
+    # Level examples and accuracy against 10*log10
+    examples = {0: 0, 1: 0, 3: 1536, 1_000_000: 20385, 1 << 36: 36864, 1 << 39: 39936}
+    got = {total: model.frame_log(total) for total in examples}
+    totals = list(range(1, 1 << 12)) + [int(t) for t in rng.integers(1, 1 << 39, size=20000)] + [1 << 39]
+    step = 10 * math.log10(2) / 1024
+    # Within an octave the error peaks just below a mantissa step near x = 0.4427, so the last sum of each
+    # step from 440 to 470 is checked in every octave besides the random ones
+    totals += [(1 << e) + ((j + 1) << (e - 10)) - 1 for e in range(10, 39) for j in range(440, 470)]
+    errors = [10 * math.log10(total) - model.frame_log(total) * step for total in totals]
+    worst = max(range(len(totals)), key=lambda index: errors[index])
+    review = 10 * math.log10(188_671) - model.frame_log(188_671) * step
+    check("channel level", got == examples and min(errors) >= 0 and max(errors) < 0.2621
+          and totals[worst] == 396_479_168_511 and model.frame_log(188_671) == 17857 and review > 0.2620,
+          f"examples {got}, 10*log10(S) - LEVEL in dB within [{min(errors):.5f}, {max(errors):.5f}], worst at "
+          f"S = {totals[worst]}, S = 188,671 reads {review:.5f} dB low")
+
+    # Ratio accuracy and sign
+    pairs = [(int(a), int(b)) for a, b in rng.integers(1, 1 << 39, size=(20000, 2), endpoint=True)]
+    pairs += [(int(a), int(b)) for a, b in rng.integers(1, 1 << 12, size=(5000, 2))]
+    pairs += [(totals[worst], 1 << 20), (1 << 20, totals[worst])]
+    worst_ratio = 0.0
+    clipped = 0
+    for band, main in pairs:
+        ratio = model.sat16(model.frame_log(band) - model.frame_log(main))
+        if abs(ratio) >= 32767:
+            clipped += 1
+            continue
+        worst_ratio = max(worst_ratio, abs(ratio * step - 10 * math.log10(band / main)))
+    weaker = True
+    for band in [int(t) for t in rng.integers(1, 1 << 38, size=20000)] + list(range(1, 5000)):
+        main = -(-band * 1025 // 1024)
+        if main == band:
+            main += 1
+        weaker = weaker and model.frame_log(band) - model.frame_log(main) < 0
+        weaker = weaker and model.frame_log(band - 1) - model.frame_log(band) <= 0
+    close = model.frame_log(2048) == model.frame_log(2049) == 11264
+    top = model.sat16(model.frame_log(1 << 36) - model.frame_log(1)) == 32767
+    check("channel ratio accuracy", worst_ratio < 0.2621 and clipped == 0 and weaker and close and top,
+          f"{len(pairs)} pairs of nonzero sums, |RATIO in dB - 10*log10(S/S_main)| at most {worst_ratio:.5f} dB; "
+          f"a band weaker by 2^-10 or more reads below 0 {weaker}; 2,048 and 2,049 share a level {close}; "
+          f"2^36 against 1 clips to 32,767 {top}")
+
+    # Disabled and reversed bands
+    noise = [int(p) for p in rng.integers(0, 1 << 31, size=FRAME_SIZE, endpoint=True)]
+    unit = unit_with({0: (250, 5, True), 1: (250, 5, False), 2: (6, 249, True)}, main=1)
+    result = publish(unit, noise)
+    by_bin = {model.BITREV8[pos]: power for pos, power in enumerate(noise)}
+    wrapped = sum(by_bin[k] for k in list(range(250, 256)) + list(range(6)))
+    ok = (result.sums == [wrapped, 0, sum(noise) - wrapped, 0] and result.levels[1] == 0
+          and result.ratio_valid == [False] * bands and result.ratios == [0] * bands
+          and unit.read(model.CHAN_STATUS) & 0xFFFF == 0x0500)
+    check("channel disabled and reversed band", ok,
+          f"wrapped sum {wrapped}, disabled band 0, status {unit.read(model.CHAN_STATUS):#010x}")
+
+    # Ratio sign, the worked example, saturation and a silent main band
+    powers = [0] * FRAME_SIZE
+    for k, power in ((110, 1 << 21), (128, 1 << 36), (140, 1 << 22)):
+        powers[model.BITREV8[k]] = power
+    adjacent_limit = round(-45 * 1024 / (10 * math.log10(2)))
+    unit = unit_with({1: (103, 119, True), 2: (120, 136, True), 3: (137, 153, True)},
+                     limits=[(1, (adjacent_limit, True)), (3, (adjacent_limit, True))], main=2)
+    unit.write(model.CHAN_IRQ_ENABLE, 0x0F)
+    result = publish(unit, powers)
+    worked = (adjacent_limit & 0xFFFF == 0xC435 and result.levels[1:] == [21504, 36864, 22528]
+              and result.ratios == [0, -15360, 0, -14336] and result.over == [False, False, False, True]
+              and unit.read(model.BAND_LEVEL + 3 * stride) == 0xC800_5800
+              and unit.irq_status == 0x18 and unit.irq_request)
+    unit.write(model.CHAN_CFG, 3)
+    result = publish(unit, powers)
+    positive = result.ratios == [0, -1024, 14336, 0] and result.over == [False, True, False, True]
+    extremes = [1 << 39 if k == 20 else 0 for k in model.BITREV8]
+    unit = unit_with({0: (20, 20, True), 1: (21, 21, True)}, limits=[(0, (0x7FFF, True)), (1, (0x8000, True))],
+                     main=1)
+    result = publish(unit, extremes)
+    saturated = result.ratios[:2] == [32767, 0] and result.over[:2] == [False, True]
+    unit.write(model.CHAN_CFG, 0)
+    result = publish(unit, extremes)
+    saturated = saturated and result.ratios[:2] == [0, -32768] and result.over[:2] == [False, False]
+    unit = unit_with({0: (1, 1, True), 1: (2, 2, True)}, limits=[(0, (0, True))], main=1)
+    silent = [0 if k == 2 else 7 for k in model.BITREV8]
+    result = publish(unit, silent)
+    silent_main = result.ratios[:2] == [frame_log(7), 0] and result.over[0] is True
+    unit.write(model.BAND_CFG + stride, 0)
+    unit.start_frame()
+    result = unit.end_frame(0, silent)
+    no_main = result.ratio_valid == [False] * bands and result.over == [False] * bands
+    check("channel ratio sign", worked and positive and saturated and silent_main and no_main,
+          f"worked example {worked}, positive {positive}, saturation {saturated}, main band of zero sum "
+          f"{silent_main}, main band disabled {no_main}")
+
+    # Absolute limits pass at equality
+    unit = unit_with({0: (0, 0, True)}, limits=[(0, (36864, False))])
+    at_limit = publish(unit, [(1 << 36) if k == 0 else 0 for k in model.BITREV8]).over[0]
+    above = publish(unit, [(1 << 36) + (1 << 26) if k == 0 else 0 for k in model.BITREV8]).over[0]
+    unit.set_limit(0, 0xFFFF)
+    never = publish(unit, [1 << 31] * FRAME_SIZE).over[0]
+    check("channel absolute limit", not at_limit and above and not never,
+          f"LEVEL = LIMIT flags {at_limit}, one step above flags {above}, reset limit at full scale flags {never}")
+
+    # Registers, before and after the first frame, and interrupt clearing
+    unit = model.ChannelPower()
+    addresses = [model.CHAN_CFG, model.CHAN_STATUS, model.CHAN_IRQ_STATUS, model.CHAN_IRQ_ENABLE,
+                 model.CHAN_SUM_HI] + [base + stride * b for b in range(bands)
+                                       for base in (model.BAND_CFG, model.BAND_LIMIT, model.BAND_SUM_LO,
+                                                    model.BAND_LEVEL)]
+    reset_words = {address: unit.read(address) for address in addresses}
+    expected = {address: 0 for address in addresses}
+    for b in range(bands):
+        expected[model.BAND_CFG + stride * b] = 0x0000_FF00
+        expected[model.BAND_LIMIT + stride * b] = 0x0000_FFFF
+    unit.write(model.CHAN_CFG, 0xFFFF_FFFF)
+    unit.write(model.CHAN_STATUS, 0xFFFF_FFFF)
+    masked = (unit.read(model.CHAN_CFG) == 0xFFFF_0003 and unit.read(model.CHAN_STATUS) == 0
+              and unit.read(0x1FC) == 0)
+    unit.write(model.CHAN_CFG, 0)
+    unit.set_band(2, 0, 255)
+    unit.write(model.CHAN_IRQ_ENABLE, model.CHAN_RESULT)
+    publish(unit, [5] * FRAME_SIZE, seq=9)
+    unit.read(model.BAND_SUM_LO + 2 * stride)
+    latched = unit.read(model.CHAN_SUM_HI) == 0x0009_0200
+    raised = unit.irq_request and unit.read(model.CHAN_IRQ_STATUS) == model.CHAN_RESULT
+    unit.write(model.CHAN_IRQ_STATUS, model.CHAN_RESULT)
+    cleared = not unit.irq_request and unit.read(model.CHAN_IRQ_STATUS) == 0
+    unit.write(model.BAND_CFG + 2 * stride, 0x0000_FF00)
+    unit.start_frame()
+    kept = unit.end_frame(10, [6] * FRAME_SIZE) is None and unit.read(model.CHAN_STATUS) == 0x0009_0400
+    unit.reset()
+    after_reset = all(unit.read(address) == expected[address] for address in addresses)
+    check("channel registers", reset_words == expected and masked and latched and raised and cleared and kept
+          and after_reset,
+          f"reset values {reset_words == expected}, CHAN_SUM_HI latch {latched}, W1C {raised and cleared}, "
+          f"no band keeps results {kept}, core reset {after_reset}")
+
+    # Through the analyzer: the switch, the whole-frame band and the copy points
+    n = np.arange(HALF_SIZE * 9)
+    tone = 20000 * np.exp(2j * np.pi * 37.3 * n / FRAME_SIZE) + 300 * rng.normal(size=n.size)
+    stream = [(int(round(v.real)), int(round(v.imag))) for v in tone]
+    base = model.Analyzer()
+    base.trig_upper_en = True
+    drop = model.Analyzer(drop=True)
+    drop.trig_upper_en = True
+    for analyzer in (base, drop):
+        for k in range(FRAME_SIZE):
+            analyzer.set_mask(k, 50000, 0)
+    drop.channel.set_band(0, 0, 255)
+    drop.channel.set_band(1, 36, 38)
+    drop.channel.write(model.CHAN_CFG, 0)
+    frames = model.frames_from_samples(stream)
+    base_results = [base.frame(raw) for raw in frames]
+    drop_results = []
+
+    def widen(analyzer):
+        analyzer.channel.set_band(1, 30, 44)
+        analyzer.channel.set_limit(1, -3000, adjacent=True)
+
+    for number, raw in enumerate(frames):
+        drop_results.append(drop.frame(raw, during=widen if number == 3 else None))
+    same = all(a.bins == b.bins and a.F == b.F and a.G == b.G and a.result == b.result
+               for a, b in zip(base_results, drop_results))
+    same = same and base.counts == drop.counts and base.trace == drop.trace and base_results[0].channel is None
+    whole = all(r.channel.sums[0] == r.F and r.channel.levels[0] == r.G for r in drop_results)
+    check("channel switch", same and whole,
+          f"{len(frames)} frames: base outputs unchanged {same}, band 0 to 255 equals F and G {whole}")
+
+    narrow = [sum(entry.P for entry in r.bins if 36 <= entry.k <= 38) for r in drop_results]
+    wide = [sum(entry.P for entry in r.bins if 30 <= entry.k <= 44) for r in drop_results]
+    sums = [r.channel.sums[1] for r in drop_results]
+    copies = sums[:4] == narrow[:4] and sums[4:] == wide[4:] and narrow != wide
+    copies = copies and not any(r.channel.over[1] for r in drop_results[:3])
+    copies = copies and all(r.channel.over[1] == (r.channel.ratios[1] > -3000) for r in drop_results[3:])
+    copies = copies and drop_results[3].channel.ratios[1] > -3000
+    check("channel shadowing", copies,
+          f"BAND_CFG written during frame 3 sums from frame 4, BAND_LIMIT written then checks frame 3, "
+          f"band 1 sums {sums[2:6]}")
+
+    # Main band below MAIN_MIN: band 2 main, bands 1 and 3 adjacent at -45 dB, in silence, noise and a burst
+    settings = {1: (103, 119, True), 2: (120, 136, True), 3: (137, 153, True)}
+    neighbours = [(1, (adjacent_limit, True)), (3, (adjacent_limit, True))]
+    silence = [0] * FRAME_SIZE
+    noise = [0] * FRAME_SIZE
+    for k in range(103, 154):
+        noise[model.BITREV8[k]] = 61681
+    burst = [0] * FRAME_SIZE
+    for k, power in ((110, 1 << 21), (128, 1 << 36), (140, 1 << 22)):
+        burst[model.BITREV8[k]] = power
+
+    def frame_with(main_min, frame_powers):
+        unit = unit_with(settings, limits=neighbours, main=2)
+        unit.set_main(2, main_min)
+        return unit, publish(unit, frame_powers)
+
+    unit, result = frame_with(0, silence)
+    quiet_fails = result.over == [False, True, False, True] and unit.irq_status == 0x1A
+    unit, result = frame_with(0, noise)
+    noise_fails = result.levels[1:] == [20480] * 3 and result.over == [False, True, False, True]
+    unchecked = True
+    for frame_powers in (silence, noise):
+        unit, result = frame_with(35840, frame_powers)
+        unchecked = unchecked and result.ratio_valid == [False] * bands and result.ratios == [0] * bands
+        unchecked = unchecked and result.over == [False] * bands and unit.irq_status == model.CHAN_RESULT
+        unchecked = unchecked and unit.read(model.CHAN_STATUS) & 0xFF == 0
+    unit, result = frame_with(35840, burst)
+    checked = result.ratios == [0, -15360, 0, -14336] and result.over == [False, False, False, True]
+    checked = checked and unit.read(model.CHAN_CFG) == 0x8C00_0002
+    edge = frame_with(36864, burst)[1].ratio_valid == [False, True, True, True]
+    edge = edge and frame_with(36865, burst)[1].ratio_valid == [False] * bands
+    unit = unit_with({0: (5, 5, True), 2: (120, 136, True)}, limits=[(0, (100, False))], main=2)
+    unit.set_main(2, 35840)
+    level_only = publish(unit, [1 << 20 if k == 5 else 0 for k in model.BITREV8]).over[0] is True
+    check("channel main minimum", quiet_fails and noise_fails and unchecked and checked and edge and level_only,
+          f"MAIN_MIN 0 flags silence {quiet_fails} and noise {noise_fails}; MAIN_MIN 35,840 leaves both unchecked "
+          f"{unchecked}, checks the burst {checked}, valid from LEVEL = MAIN_MIN {edge}, level check stays "
+          f"{level_only}")
+
+    # Write windows: a BAND_LIMIT write at position 255 serves the next frame, and a set-up written across a
+    # frame start is clean from sequence number FRAME_COUNT + 1
+    n = np.arange(HALF_SIZE * 13)
+    tone = 20000 * np.exp(2j * np.pi * 37.3 * n / FRAME_SIZE) + 300 * rng.normal(size=n.size)
+    frames = model.frames_from_samples([(int(round(v.real)), int(round(v.imag))) for v in tone])
+
+    def old_setup(analyzer):
+        analyzer.channel.set_band(0, 36, 38)
+        analyzer.channel.set_band(1, 30, 44)
+        analyzer.channel.set_main(1)
+
+    def new_setup(analyzer, bands_only=None):
+        edges = {0: (30, 44), 1: (36, 38), 2: (20, 29), 3: (45, 54)}
+        for b in bands_only if bands_only is not None else range(bands):
+            analyzer.channel.set_band(b, *edges[b])
+
+    frame_count = {}
+
+    def widen_band0(analyzer):
+        analyzer.channel.set_band(0, 30, 44)
+
+    def finish_setup(analyzer):
+        new_setup(analyzer, [2, 3])
+        frame_count["N"] = analyzer.frame_count
+
+    drop = model.Analyzer(drop=True)
+    old_setup(drop)
+    results = []
+    for number, raw in enumerate(frames):
+        if number == 6:
+            new_setup(drop, [0, 1])
+        results.append(drop.frame(raw, during={3: widen_band0, 6: finish_setup}.get(number)))
+        if number == 3:
+            drop.channel.set_limit(0, 0)
+    narrow = [sum(entry.P for entry in r.bins if 36 <= entry.k <= 38) for r in results]
+    wide = [sum(entry.P for entry in r.bins if 30 <= entry.k <= 44) for r in results]
+    late_limit = (results[3].channel.sums[0] == narrow[3] and not results[3].channel.over[0]
+                  and results[4].channel.sums[0] == wide[4] and results[4].channel.over[0])
+    clean = (frame_count["N"] + 1) & 0xFFFF
+    reference = model.Analyzer(drop=True)
+    old_setup(reference)
+    new_setup(reference)
+    reference.channel.set_limit(0, 0)
+    expected = [reference.frame(raw).channel for raw in frames]
+    mixed = (results[6].channel.enabled == [True, True, False, False]
+             and results[6].channel.sums[:2] == expected[6].sums[:2])
+    same = all(results[seq].channel == expected[seq] for seq in range(clean, len(frames)))
+    check("channel write windows", late_limit and mixed and same and clean == 8,
+          f"BAND_CFG at position 100 and BAND_LIMIT at 255 give frame 3 old bands and old limits {late_limit}; "
+          f"frame 6 mixes old and new bands {mixed}; FRAME_COUNT {frame_count['N']} after the last write, frames "
+          f"{clean} to {len(frames) - 1} equal the new set-up {same}")
+
+    # A frame with no band enabled publishes nothing and sets no interrupt bit
+    drop = model.Analyzer(drop=True)
+    drop.channel.set_band(0, 0, 255)
+    drop.channel.set_limit(0, 100)
+    drop.channel.write(model.CHAN_IRQ_ENABLE, 0x1F)
+    published = drop.frame(frames[0])
+    words = [drop.channel.read(address) for address in (model.CHAN_STATUS, model.BAND_SUM_LO, model.BAND_LEVEL)]
+    over = published.channel.over[0] and words[0] == 0x0000_0111 and drop.channel.irq_status == 0x11
+    drop.channel.write(model.CHAN_IRQ_STATUS, 0x1F)
+    drop.channel.set_band(0, 0, 255, enable=False)
+    drop.channel.set_limit(0, 0xFFFF)
+    silent = drop.frame(frames[1])
+    kept = [drop.channel.read(address) for address in (model.CHAN_STATUS, model.BAND_SUM_LO, model.BAND_LEVEL)]
+    held = silent.channel is None and kept == words and drop.channel.irq_status == 0 and not drop.channel.irq_request
+    check("channel frame without a band", over and held,
+          f"frame 0 published with OVER 1 {over}; frame 1 without a band keeps CHAN_STATUS {kept[0]:#010x}, the sum "
+          f"and the level, sets no interrupt bit {held}")
+
+    # Reading one frame across the first publication after a core reset
+    def publish_first(unit, seq):
+        unit.start_frame()
+        unit.end_frame(seq, [3] * FRAME_SIZE)
+
+    unit = model.ChannelPower()
+    unit.set_band(0, 0, 255)
+    low = unit.read(model.BAND_SUM_LO)
+    high = unit.read(model.CHAN_SUM_HI)
+    publish_first(unit, 0)
+    level = unit.read(model.BAND_LEVEL)
+    last = unit.read(model.CHAN_STATUS)
+    old_rule = (high >> 16) == (last >> 16) and low != 768
+    unit.reset()
+    unit.set_band(0, 0, 255)
+    first = unit.read(model.CHAN_STATUS)
+    low = unit.read(model.BAND_SUM_LO)
+    publish_first(unit, 0)
+    level = unit.read(model.BAND_LEVEL)
+    last = unit.read(model.CHAN_STATUS)
+    rejected = not ((first >> 16) == (last >> 16) and first & 0xF00)
+    first = unit.read(model.CHAN_STATUS)
+    low = unit.read(model.BAND_SUM_LO)
+    level = unit.read(model.BAND_LEVEL)
+    last = unit.read(model.CHAN_STATUS)
+    kept = (first >> 16) == (last >> 16) and first & 0xF00 and low == 768 and level == model.frame_log(768)
+    first = unit.read(model.CHAN_STATUS)
+    publish_first(unit, 1)
+    last = unit.read(model.CHAN_STATUS)
+    moved = (first >> 16) != (last >> 16)
+    check("channel first publication", old_rule and rejected and bool(kept) and moved,
+          f"BAND_SUM_LO first keeps a reset sum with frame 0 {old_rule}; CHAN_STATUS first and last rejects it "
+          f"{rejected}, keeps a clean read {bool(kept)}, rejects a read across the next publication {moved}")
 
 
 def _self_test(model):
@@ -715,6 +1305,8 @@ def _self_test(model):
           and [r.seq for r in results] == list(range(8)) and analyzer.trace_pos == 8
           and analyzer.trace[7] >> 16 == 7 and results[-1].bins[-1].last and results[-1].bins[0].beat >> 28 == 7)
     check("analyzer tone", ok, f"{len(results)} frames, peak bin {peak.k} at L={peak.L}, triggers on {triggers}")
+
+    _channel_self_test(model, check, rng, np)
 
     print(f"{len(failures)} failures")
     return not failures
