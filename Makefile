@@ -81,7 +81,7 @@ INPUTS_synth = $(RTL_FILES) $(COMMON) flow/synth.tcl flow/abc_delay.script
 VARS_synth_units = $(VARS_synth)
 INPUTS_synth_units = $(INPUTS_synth) flow/unit_report.py
 VARS_floorplan = $(CORE_SITES) $(CORE_ROWS) $(UTILIZATION) $(GROWTH)
-INPUTS_floorplan = $(SETUP) flow/plan.tcl flow/floorplan.tcl
+INPUTS_floorplan = $(SETUP) flow/plan.tcl $(FLOORPLAN_SCRIPT) $(FLOORPLAN_FROM)
 INPUTS_pdn = $(SETUP) flow/pdn.tcl
 VARS_place = $(PLACE_DENSITY) $(FLOW_SDC)
 INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(FLOW_SDC_FILES)
@@ -110,9 +110,13 @@ $(BUILD)/reports/synth_units.txt: $(STAMPS)/synth_units.digest
 	python3 flow/unit_report.py $(BUILD)/units/reports/synth_units_stat.json --top $(DESIGN_TOP) \
 	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $@
 
-# Physical stages
-$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.digest
-	$(call TIME,floorplan) $(OPENROAD) -log $(LOG)/floorplan.log flow/floorplan.tcl > $(LOG)/floorplan.out
+# Physical stages. A revision built in another's floorplan names that revision's final database as
+# FLOORPLAN_FROM and a floorplan script that reads it.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_FROM ?=
+export FLOORPLAN_FROM
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.digest $(FLOORPLAN_FROM)
+	$(call TIME,floorplan) $(OPENROAD) -log $(LOG)/floorplan.log $(FLOORPLAN_SCRIPT) > $(LOG)/floorplan.out
 
 $(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(STAMPS)/pdn.digest
 	$(call TIME,pdn) $(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl > $(LOG)/pdn.out
@@ -237,3 +241,5 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 include flow/views.mk
+
+include eco/drop.mk

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and again later from the plan alone. The
-channel-power plan of the drop revision got the same review (DR10 to DR16). Each row is a fault shown by a worked
+channel-power plan of the drop revision got the same review (DR10 to DR16). DR17 and DR18 are faults of the
+design and its constraints that the base's layout and sign-off runs showed. Each row is a fault shown by a worked
 case, with the fix taken into the specification and the bench run or flow run that covers it. Bench runs are named
 by their ``+test=`` argument.
 
@@ -115,6 +116,16 @@ by their ``+test=`` argument.
      - low
      - As proposed. Software reads ``CHAN_STATUS`` first and last, and keeps the words read in between if both sequence numbers agree and ``ENABLED`` is nonzero in the first read. In the failing case the first read shows ``ENABLED`` 0, so the zero sum is read again rather than kept with frame 0's level.
      - model self-test ``channel first publication``, bench ``channel_reset`` (drop)
+   * - DR17
+     - The IQ sample register ``u_capture.sample`` was clocked by the capture unit's gated clock, although DR1 keeps every port register on the free-running clock. In the base layout eco-t12-count its flops arrived at up to 3.81 ns against a block mean of 3.132 ns at the slow corner, and sign-off's port skew failed (0.677 ns against 0.5 ns).
+     - medium
+     - The sample register takes ``s_iq_tdata`` on the free-running clock every cycle. A trace of every register on a port path in the final database found no other behind a gate (the first flops of the scan chains aside, whose ports carry no functional budget).
+     - bench (all runs), run record "Clock tree and port registers"
+   * - DR18
+     - The shift constraints cut hold from ``hclk`` to ``clk_core`` as a whole clock pair, which also removed the lockup latch's hold check into ``clk_core``; the functional constraints leave that check to shift, so no mode judged it.
+     - medium
+     - The exception names only the D pins of the core registers that take bus data (the register file and the request synchronizer), which carry nothing while ``scan_en`` is high. The lockup latch's hold is judged in shift.
+     - run record "Hold exceptions in shift", sign-off timing in shift
 
 Checked and found sound in the same readings: the capture rotation at the nominal rate, the two-port delay lines
 (the read address leads the write, so the ports never meet one address), the count read-modify-write (an address

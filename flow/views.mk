@@ -166,6 +166,7 @@ signoff: $(BUILD)/6_final.gds $(SIM_ODB)
 	@$(RUN_STEP); \
 	step signoff signoff run signoff/desman_rtsa.toml -j 8 --out $(SIGNOFF_OUT); \
 	$(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
+	step drop $(MAKE) --no-print-directory drop-signoff; \
 	test $$failed -eq 0
 
 sims: $(SIM_ODB)

@@ -1,0 +1,84 @@
+# Drop revision: the tracked sources with the channel-power patches, in a copy of their own, included by the Makefile
+
+DROP := build/drop
+DROP_SRC := $(DROP)/src
+DROP_DESIGN := $(DROP)/design.json
+DROP_BUILD ?= $(DROP)/flow
+DROP_TREES := rtl tb tests model design.json constraints doc
+DROP_PATCHES := eco/drop-rtl.patch $(wildcard eco/drop-bench.patch)
+
+.PHONY: drop-src drop-synth drop-function
+
+drop-src: $(DROP_DESIGN)
+
+# The copy follows the content of the sources and patches, as the flow's stages do, so a fresh checkout
+# rebuilds nothing. A bench patch that appears or goes away changes the list, and so the digest.
+$(DROP)/stamps/src.digest: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(DROP_PATCHES)'; sha256sum $$(git ls-files $(DROP_TREES)) $(DROP_PATCHES) eco/drop.mk; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "drop-src: inputs changed"; fi
+
+# Patches must apply exactly. Fuzz is refused too, because a hunk placed by fuzz in RTL or a bench can still
+# compile and be wrong. Sign-off runs from the repository root, so the copy's design description gets the copy's
+# folder in front of every source, bench and data path.
+$(DROP_DESIGN): $(DROP)/stamps/src.digest
+	rm -rf $(DROP_SRC) $@
+	mkdir -p $(DROP_SRC)
+	git ls-files -z $(DROP_TREES) | xargs -0 cp --parents -t $(DROP_SRC)
+	for patch in $(DROP_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(DROP_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(DROP_SRC) && python3 tests/gen_cases.py
+	python3 -c 'import json, sys; source = sys.argv[1]; design = json.load(open(source + "/design.json")); \
+	  moved = lambda names: [source + "/" + name for name in names or []]; bench = design["bench"]; \
+	  design.update(files=moved(design["files"]), inc=moved(design["inc"])); \
+	  design.update({key: moved(design[key]) for key in ["verilog"] if design.get(key)}); \
+	  design.update({key: source + "/" + design[key] for key in ["spec", "model"] if design.get(key)}); \
+	  bench.update(files=moved(bench["files"]), inc=moved(bench["inc"]), data=moved(bench["data"])); \
+	  json.dump(design, sys.stdout, indent=2); print()' $(DROP_SRC) > $@.new
+	mv $@.new $@
+
+# The flow reads DESIGN when it starts, so synthesis runs in a make of its own once the copy stands
+drop-synth: $(DROP_DESIGN)
+	$(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) synth
+
+# DROP_CORES, when set, caps the cores that sign-off takes
+drop-function: $(DROP_DESIGN)
+	signoff run signoff/desman_rtsa-drop.toml --only lock,design,bench,coverage,mutants --out $(DROP)/function \
+	  $(if $(DROP_CORES),-j $(DROP_CORES))
+
+# Layout of the drop. Synthesis and every stage after the floorplan are the base's own; the floorplan takes the
+# outline, rows, pins and macro places from the base's final database, and the grid script builds the same grid.
+DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) \
+  FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb
+
+.PHONY: drop-flow drop-compare drop-signoff
+
+drop-flow: $(DROP_DESIGN) $(BUILD)/6_final.odb
+	$(DROP_FLOW) synth final
+
+# Outline, rows, every pin and every macro of the two final databases
+drop-compare: drop-flow
+	@mkdir -p $(DROP)/reports
+	env FLOORPLAN_A=$(BUILD)/6_final.odb FLOORPLAN_B=$(DROP_BUILD)/6_final.odb \
+	  REPORT=$(DROP)/reports/compare_floorplans.txt $(OPENROAD) scripts/compare_floorplans.tcl
+
+# The drop's whole sign-off run and the project's own scripts on its final layout
+DROP_SIGNOFF_OUT := build/signoff/desman_rtsa-drop
+DROP_SIMS := $(DROP)/sims
+drop-signoff: drop-flow
+	@mkdir -p $(DROP)/logs
+	@step() { name=$$1; shift; if "$$@" > $(DROP)/logs/$$name.log 2>&1; then status=pass; \
+	  else status=FAIL; failed=$$((failed + 1)); fi; \
+	  printf 'drop %-16s %-4s | %s\n' $$name $$status "$$(tail -n 1 $(DROP)/logs/$$name.log)"; }; failed=0; \
+	step compare $(MAKE) --no-print-directory drop-compare; \
+	step signoff signoff run signoff/desman_rtsa-drop.toml -j 8 --out $(DROP_SIGNOFF_OUT); \
+	step scan_shift python3 scripts/scan_shift.py $(DROP_BUILD)/6_final.odb $(DROP_BUILD)/scan_chains.json \
+	  --build $(DROP_SIMS)/scan_shift; \
+	step xcheck python3 scripts/xcheck.py $(DROP_BUILD)/6_final.odb --build $(DROP_SIMS)/xcheck; \
+	step trigger_latency python3 scripts/trigger_latency.py $(DROP_BUILD)/6_final.odb \
+	  --build $(DROP_SIMS)/trigger_latency; \
+	step layout_figures env BUILD_DIR=$(DROP_BUILD) FIGURES_ODB=$(DROP_BUILD)/6_final.odb \
+	  FIGURES_SPEF=$(DROP_BUILD)/6_final UTILIZATION=56 FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
+	  $(OPENROAD) scripts/layout_figures.tcl; \
+	test $$failed -eq 0
