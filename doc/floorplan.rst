@@ -38,6 +38,14 @@ from ``scripts/outline.py`` on the layout figures of final-t12-count, and ``CORE
 Makefile hold the result. Every earlier run used the automatic outline (4,564 sites by 363 rows for the frozen
 netlist), which ``make CORE_SITES=auto CORE_ROWS=auto`` restores.
 
+Two later results move these figures. The clock tree of the frozen outline (run record "Clock tree and port
+registers") takes about 2,200 buffers out, so the base fills 49.2% of the outline in eco-base1 (895,882 um2). The
+drop's first synthesis adds 4,834 cells and about 75,000 um2 at synthesis, about twice the estimate above, and the
+channel-power plan derives its share from the base's measured figures. At that plan's rates (75.9 um2 for each
+added flop and 8.4 um2 for each added logic cell, after scan, tree and repair) the 766 flops and 6,253 logic cells
+of the first synthesis come to about 110,700 um2, which puts the drop at about 55.3% on the base of eco-base1
+(1,006,600 um2 over 1,821,800 um2). Only the drop's own layout will settle the figure.
+
 Macros
 ------
 
@@ -141,7 +149,7 @@ reads two databases and compares them item by item:
 
 .. code-block:: sh
 
-   env FLOORPLAN_A=build/flow/6_final.odb FLOORPLAN_B=build/drop/6_final.odb REPORT=build/compare/floorplans.txt \
+   env FLOORPLAN_A=build/flow/6_final.odb FLOORPLAN_B=build/drop/flow/6_final.odb REPORT=build/compare/floorplans.txt \
      openroad -no_init -exit scripts/compare_floorplans.tcl
 
 =====================  ===============  ==========================================================
@@ -160,9 +168,12 @@ and an item that exists on one side only is a difference. The report ends in ``P
 macros`` or ``FAIL floorplans differ:`` with the number of differences in the outline, rows, pins and macros. The
 script exits nonzero on FAIL, and also when a variable is not set or a database cannot be read.
 
-Note that the base run (eco-t12-count) was built in the automatic outline of 4,564 sites by 363 rows. A drop built
-in the frozen outline must be compared with a base built in the same outline, because against eco-t12-count the
-die, the rows and the pins and macros that follow the outline would differ.
+The base runs from eco-base1 on are built in the frozen outline; eco-t12-count was built in the automatic
+outline of 4,564 sites by 363 rows and cannot serve as the reference. ``make drop-compare`` compares the two final
+databases of a ``make signoff``. The drop's floorplan script takes the outline, rows, pins and macros from the
+base's final database, and the base's own grid script builds the grid on them. A trial of that script with the
+base netlist against base1's grid database gave ``PASS floorplans identical: 192 pins, 16 macros`` after the grid
+stage; it has not yet run on the drop's netlist.
 
 To show that the comparison fails, ``FLOORPLAN_FAULT`` plants a fault instead of comparing. The script then reads
 ``FLOORPLAN_A``, moves one object and writes the copy to ``FLOORPLAN_B``. With ``macro`` the mask macro

@@ -8,9 +8,11 @@ set block [ord::get_db_block]
 # Clock gates
 # A gate with many registers gets a tree of its own, which the tree builder balances against the free branches
 # only coarsely (register arrivals spread over 1.1 ns at the slow corner). Each gate is cloned instead, one copy
-# beside every group of at most 8 of its registers, and the copies are leaves of the main tree. The gate is a
-# size-1 cell whose output would slew about 0.2 ns into eight clock pins, so each copy drives its group through
-# one buffer placed with it. The tree builder is given the root nets alone and builds nothing below a copy.
+# beside every group of at most 8 of its registers within 60 um, and the copies are leaves of the main tree. The
+# gate is a size-1 cell whose output would slew about 0.2 ns into eight clock pins, so each copy drives its group
+# through one buffer placed with it. The tree builder is given the root nets alone and builds nothing below a
+# copy. Groups by count alone reached across the die for scattered registers (a buf_4 with four loads slewed
+# 204 ps at the typical corner in eco-base1), hence the bound on their span.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set gate_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set gates [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $gate_master ? $inst : [continue]}}]
@@ -25,7 +27,7 @@ foreach gate $gates {
     }
   }
   set copy $gate
-  foreach group [place_groups $sinks 8] {
+  foreach group [compact_groups $sinks 8 60.0] {
     if {$copy eq ""} {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$clones"]
       foreach pin {CLK GATE SCE} {

@@ -68,30 +68,37 @@ global_route -allow_congestion
 global_route -start_incremental
 
 # SRAM inputs
-# A few SRAM data pins can still slew near their 0.6 ns limit at the end of long routes. Each over 0.5 ns gets a
-# buf_4 of its own beside the pin.
-set sram_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+# SRAM pins allow 0.595 ns of slew, and a few data and address pins slew near it at the end of long routes. Each
+# pin over the threshold gets a buf_4 of its own beside it. The pass runs again after the repairs below, because
+# repair_design can hang an SRAM input on a small new buffer (a buf_1 drove A_ADDR[7] of a persistence bank at
+# 0.68 ns in eco-base1).
+proc buffer_sram_inputs {threshold} {
+  global sram_buffers
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {![llength $pin]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > 0.5} {
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name sram_input_buffer_$sram_buffers -net_name sram_input_$sram_buffers
-      incr sram_buffers
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $threshold} {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name sram_input_buffer_$sram_buffers -net_name sram_input_$sram_buffers
+        incr sram_buffers
+      }
     }
   }
 }
+set sram_buffers 0
+buffer_sram_inputs 0.45
 puts "SRAM inputs buffered: $sram_buffers"
 
 # SRAM outputs
@@ -122,69 +129,13 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM outputs buffered: $output_buffers"
 
-# Clock pins that slew
-# Sign-off allows 150 ps of clock slew at the sinks at the typical corner. A few leaf nets of the gated branches
-# spread their loads far enough for 187 ps (0.28 ns at the slow corner) in final-t12-sdc. Each clock net with a
-# sink slewing over 0.19 ns at the slow corner gets a copy of its driver beside half of its loads.
-set slow_clock_nets {}
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > 0.19} {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[lsearch -exact $slow_clock_nets $net] < 0} {
-      lappend slow_clock_nets $net
-    }
-  }
-}
-set clock_copies 0
-foreach net $slow_clock_nets {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 2} {
-    continue
-  }
-  set inst [$driver getInst]
-  set groups [place_groups $loads [expr {([llength $loads] + 1) / 2}]]
-  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slew_$clock_copies"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_slew_$clock_copies"]
-  $copy_net setSigType CLOCK
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach load [lindex $groups 1] {
-    lassign $load iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength [lindex $groups 1]]}] [expr {$sum_y / [llength [lindex $groups 1]]}]
-  $copy setPlacementStatus PLACED
-  incr clock_copies
-}
-puts "clock nets split for slew: $clock_copies"
-
-split_clock_fanout 8
-
 # Port registers
 # Port budgets count from the mean clock arrival of all registers, and sign-off holds the registers on port paths
 # to within 500 ps of it. The free-running branch that carries the ports' flops arrives late at its far ends (up to
 # 0.9 ns after the mean at the slow corner in final-t12-sdc). Port registers more than 0.2 ns off the mean are
-# regrouped, at most 6 by location, and each group gets a buf_8 of its own, driven from the nearest net of the
-# free-running tree whose driver's output arrives 0.15 to 0.45 ns ahead of the mean and has a load to spare.
+# regrouped, at most 6 by location and within 100 um (a group across the die slewed 210 ps in eco-base1), and each
+# group gets a buf_8 of its own, driven from the nearest net of the free-running tree whose driver's output
+# arrives 0.15 to 0.45 ns ahead of the mean and has a load to spare.
 set mean [mean_clock_arrival clk_core slow]
 set inputs [get_ports -quiet {s_iq_*} -filter "direction == input"]
 set outputs [get_ports -quiet {s_iq_* m_spec_* trigger} -filter "direction == output"]
@@ -225,7 +176,7 @@ foreach net [$block getNets] {
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set port_buffers 0
 set moved_cells {}
-foreach group [place_groups $off_pins 6] {
+foreach group [compact_groups $off_pins 6 100.0] {
   set sum_x 0
   set sum_y 0
   foreach entry $group {
@@ -267,6 +218,81 @@ foreach group [place_groups $off_pins 6] {
 puts [format "port registers more than 0.2 ns off the mean (%.3f ns): %d, new clock buffers %d" $mean \
   [llength $off_pins] $port_buffers]
 
+# Clock pins that slew
+# Sign-off allows 150 ps of clock slew at the sinks at the typical corner. A few leaf nets spread their loads far
+# enough for 187 ps (0.28 ns at the slow corner) in final-t12-sdc, and a net of the port-register moves for 210 ps
+# in eco-base1, where the check stood before those moves and took 0.19 ns at the slow corner. It now comes after
+# every clock edit. Each clock net with a sink slewing over 0.15 ns at the slow corner has its loads grouped by
+# 8 within 50 um; every group but the first gets a copy of the driver beside it, and a driver whose loads form one
+# group moves to them. Halving the loads left the read flops along a persistence bank's edge at 247 ps in a trial.
+set slow_clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > 0.15} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[lsearch -exact $slow_clock_nets $net] < 0} {
+      lappend slow_clock_nets $net
+    }
+  }
+}
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    incr sum_x [lindex $entry 1]
+    incr sum_y [lindex $entry 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+set clock_copies 0
+set clock_moves 0
+foreach net $slow_clock_nets {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set groups [compact_groups $loads 8 50.0]
+  if {[llength $groups] == 1} {
+    set group [lindex $groups 0]
+    $inst setLocation {*}[group_centre $group]
+    $inst setPlacementStatus PLACED
+    incr clock_moves
+    continue
+  }
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slew_$clock_copies"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_slew_$clock_copies"]
+    $copy_net setSigType CLOCK
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[group_centre $group]
+    $copy setPlacementStatus PLACED
+    incr clock_copies
+  }
+}
+puts "clock nets split for slew: $clock_copies copies, $clock_moves drivers moved to their loads"
+
+split_clock_fanout 8
+
 # Hold after the moves
 # The hold delay cells between the data inputs and the moved registers were sized for their late clock, and now
 # cost setup (three sd2 cells on the m_spec_tready input took 1.1 ns and left -0.58 ns in a trial of this ECO).
@@ -297,6 +323,7 @@ puts "hold cells made plain buffers between the inputs and the moved registers: 
 repair_electrical
 repair_hold 0.03
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_passes 200
+buffer_sram_inputs 0.45
 
 # Legal rows and the incremental route
 global_connect

@@ -153,6 +153,24 @@ proc place_groups {items limit} {
     [place_groups [lrange $sorted $split end] $limit]]
 }
 
+# Groups of at most limit items {object x y}, split further until each spans at most span um across and up
+proc compact_groups {items limit span} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach group [place_groups $items $limit] {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$extent > $span && [llength $group] > 1} {
+      lappend groups {*}[compact_groups $group [expr {([llength $group] + 1) / 2}] $span]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 # Elapsed time of each step, for the run record
 set step_start [clock milliseconds]
 proc step_done {label} {

@@ -151,6 +151,31 @@ blocked, so this setting must not be used. With TopMetal1 in the range, Metal5 i
 and global routing opens Metal5 over the macros to about a third. The detoured nets shrink by 0.2% only, so neither
 setting is proposed.
 
+Result in the flow
+------------------
+
+The flow took the fitted values for Metal3 to Metal5 (``layer_capacitance`` in ``flow/setup.tcl``), and two
+runs of the frozen outline from the same netlist and tree compare them. base1 kept the platform's figures and
+base2 has the fitted ones. Setup at the slow corner in ns, flow timing:
+
+================================  ==========  ==========
+stage                             base1       base2
+================================  ==========  ==========
+global route, before repair       -1.073      -2.535
+global route, after repair        +0.012      +0.030
+detailed route, extracted         -2.011      +0.027
+final repair, extracted           -0.031      (record of the run)
+================================  ==========  ==========
+
+With the fitted values, global route's repair sees the long nets between the channels (95 slew and 16
+capacitance misses repaired with 118 buffers, against 67 and 1 with 39 buffers in base1), and detailed routing
+lands within 3 ps of global route. In base1 the final stage had to buffer 220 nets and route 1,704 nets again;
+in base2 it starts from positive slack. The cost is time: repair at global route on global-route parasitics
+reroutes every net that it changes, and the stage took 4,510 s in base2 against 2,015 s in base1 (repair_design
+alone 3,368 s against 2,155 s).
+Global routing's capacity over the SRAMs was left as it is, because the nets that cross the stacks need a vertical
+path, which no setting of Metal5 gives them.
+
 Not done
 --------
 

@@ -29,3 +29,14 @@ run did not reach that stage.
    18, route-t12-count, detailed routing, -3.286, -28.626, +0.006, 0, 0, -, Base run and the final ECO
    19, final-t12-count, final repair, -0.830, -0.830, -0.059, 0, 0, "944,990", Base run and the final ECO
    20, eco-t12-count, GDS and sign-off, -0.011, -0.011, +0.035, 0, 0, "946,112", Base run and the final ECO
+   21, cts-tree100, clock tree (tree only), -, -, -, -, -, -, Clock tree and port registers
+   22, cts-tree200, clock tree (tree only), -, -, -, -, -, -, Clock tree and port registers
+   23, cts-tree300, clock tree (tree only), -, -, -, -, -, -, Clock tree and port registers
+   24, cts-tree400, clock tree (stopped), -, -, -, -, -, -, Clock tree and port registers
+   25, place-base1, global placement, -0.069, -0.101, -, -, -, "806,171", Closure of the base
+   26, cts-base1, clock tree, +0.035, 0.000, +0.075, -, -, "883,878", Closure of the base
+   27, grt-base1, global routing, +0.012, 0.000, +0.028, 0, -, "888,838", Closure of the base
+   28, route-base1, detailed routing, -2.011, -6.461, -0.060, 0, 0, -, Closure of the base
+   29, eco-base1, GDS and sign-off, +0.217, 0.000, +0.017, 0, 0, "895,882", Closure of the base
+   30, grt-base2, global routing, +0.030, 0.000, +0.072, 0, -, "891,988", Detours round the SRAM stacks
+   31, route-base2, detailed routing, +0.027, 0.000, +0.022, 0, 0, -, Detours round the SRAM stacks

@@ -8,54 +8,59 @@ and memories over AHB-Lite. The block is one flat hardened level, `desman_rtsa`,
 
 ![layout](runs/layout.png)
 
-The routed base revision (run eco-t12-count): the 16 macros with their Metal5 straps, the main region in the
-north, the capture buffers in the south-west, and the persistence banks and FFT delays in the south-east.
+The routed base revision in the frozen outline (run eco-base1): the 16 macros with their Metal5 straps, the main
+region in the north, the capture buffers in the south-west, and the persistence banks and FFT delays in the
+south-east.
 
 ## Status
 
-The RTL is frozen. The base revision has been taken through the whole flow to GDS (run eco-t12-count) and through
-a whole sign-off run, whose verdict and misses are listed below and in `signoff/pending`. The outline is frozen at
-4,608 sites by 366 rows (core 2,211.84 x 1,383.48 um, die 2,252.16 x 1,428.84 um, 3,217,976 um2), derived in the
-floorplan document from the routed base netlist. The base run itself was built in the automatic outline of 4,564
-sites by 363 rows, so the next run is the first in the frozen outline. Figures name the run in `runs/` that gave
-them.
+The RTL is frozen, and the outline is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48 um, die
+2,252.16 x 1,428.84 um, 3,217,976 um2). The base revision is **not signed off**. Its latest whole run, eco-base1
+(commit f845a11, built by `make signoff` from an empty build folder), ended `SIGNOFF FAIL`: 27 checks passed,
+among them slack in both modes at all three corners, port skew, DRC, LVS, IR drop, equivalence and mutants. Open
+are the clock-pin slew at the typical corner (13 pins, worst 209.77 ps against 150 ps), the slew at one SRAM input
+(0.6759 ns against 0.5952 ns), and the check of the recorded figures, whose reference run was eco-t12-count. The
+causes lie in the final ECO, and its fixes are in `flow/eco_final.tcl` and `flow/cts.tcl` but not yet in a whole
+run (record "Closure of the base in the frozen outline"). `signoff/pending` lists every open item.
 
-The whole sign-off run on eco-t12-count (`signoff run signoff/desman_rtsa.toml --record`, figures in
-`runs/signoff.csv`) ended `SIGNOFF FAIL`: 27 checks passed, among them slack in both modes at all three corners,
-DRC, LVS, routing, antenna, grid, IR, equivalence, crossings, gate simulation, coverage and mutants. Two remain:
+The drop revision (channel power over four bin bands) is specified, reviewed, modelled and written as patches in
+`eco/`; its function checks pass on the patched copy, and `make drop-flow` builds it in the base's floorplan. Its
+layout has not been built yet, and its first synthesis is about twice the planned size of the new unit.
 
-- clocks: port skew 0.677 ns against 0.5 ns at the slow corner (3 of 107 port registers, behind the capture
-  unit's clock gate), now listed in `signoff/pending`;
-- electrical: one SRAM data input slews 0.6013 ns against 0.5952 ns (listed).
-
-The clocks row was added after the run, so the verdict is FAIL and not OPEN.
+Figures name the run in `runs/` that gave them.
 
 ## Targets and results
 
-| target | required | measured | run |
+| target | required | base (eco-base1, commit f845a11) | drop |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.179 ns (sign-off, worst of both modes and three corners); flow timing -0.011 ns on one endpoint | eco-t12-count |
-| hold, fast corner | >= 0 with 50 ps uncertainty | +0.033 ns (sign-off); flow timing +0.035 ns in func, +0.001 ns in shift | eco-t12-count |
-| port registers | within 500 ps of the mean clock arrival | 0.677 ns at the slow corner, 3 of 107 over (open); clock latency 3.13 ns, clock slew 148 ps at typical | eco-t12-count |
-| scan shift | 20 MHz, eight chains | eight chains of 882 to 883 flops, shift simulation passes | eco-t12-count (netlist) |
-| FFT output to trigger pin | at most 7 cycles | 6 cycles (bench assertion, netlist simulation) | bench, eco-t12-count (netlist) |
-| throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | bench `workload` |
-| static IR drop | 3% per rail | 0.14% static drop with the chip straps every 100 um as sources | eco-t12-count |
-| utilization | 52% at the frozen outline | 51.9% for the base netlist in the frozen outline (derived); 53.5% in the automatic outline of the base run | eco-t12-count |
-| size | about 30,000 cells | 41,687 cells flat with 12-bit twiddles (planned size corrected) | synth of t12-count |
-| routing | no overflow, no DRC | overflow 0 at global route, 0 router violations, 0 antenna nets | grt-t12-count, eco-t12-count |
-| DRC, LVS | clean | DRC clean, LVS clean (SRAMs as black boxes) | eco-t12-count |
-| bench coverage | 90% lines and branches | 100% and 100% | bench |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (seed 0) | bench |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.364 ns (sign-off; func slow, typical, fast +0.364, +1.612, +2.225 ns; shift +23.07 ns) | not built |
+| hold | >= 0 with 50 ps uncertainty | +0.036 ns at the fast corner (func and shift; slow +0.147, typical +0.102 ns) | not built |
+| port registers | within 500 ps of the mean clock arrival | 0.278 ns at the slow corner, 0 of 107 over (0.405 ns worst over the corners) | not built |
+| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.547 ns, skew 0.835 ns; slew 209.77 ps, 13 pins over (open) | not built |
+| slew, capacitance, fanout | Liberty and SDC limits | one SRAM input at 0.6759 ns against 0.5952 ns (open) | not built |
+| scan shift | 20 MHz, eight chains | eight chains of 886 to 887 flops, shift simulation passes | not built |
+| FFT output to trigger pin | at most 7 cycles | 6 cycles (bench assertion, netlist simulation) | 6 cycles (netlist of the first drop synthesis) |
+| throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | 256 (bench of the patched copy) |
+| static IR drop | 3% per rail | 0.131% with chip straps every 100 um as sources | not built |
+| utilization | 52% (base) and near 56% (drop) in the frozen outline | 49.2% (outline frozen for the netlist of eco-t12-count, 51.9%) | not built |
+| size | corrected planned size about 41,700 cells (base), about 44,000 (drop) | 41,671 cells synthesized flat | 46,521 cells synthesized flat (first synthesis) |
+| die area | at most 3,218,000 um2 | 3,217,976 um2 | same outline |
+| routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | not built |
+| DRC, LVS | clean | clean (SRAMs as black boxes) | not built |
+| power | reported | 33.2 mW on the workload | not built |
+| bench coverage | 90% lines and branches | 100% and 100% | 99.92% and 99.67% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (sign-off run of eco-base1, seed 0) | 28 of 30, 20 of 20 |
 
 ## Own checks
 
 Four scripts of our own run beside sign-off in `make sims` and `make signoff`. The simulations take a netlist or
 an OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault` option plants a bad input, and
 the check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-sdc, are in
-the run record "Own checks on the clock-tree database" in `runs/`. On the final database eco-t12-count:
-all four pass (scan shift through 8 chains of 886 to 887 flops, no unknown control output after reset,
-trigger latency 6 cycles, layout figures measured), and `scripts/outline.py` gives the frozen outline.
+the run record "Own checks on the clock-tree database" in `runs/`. On the final database eco-base1 three pass
+(scan shift through 8 chains of 886 to 887 flops, no unknown control output after reset, trigger latency 6
+cycles), and the layout figures fail on utilization (49.2% against 52% +-2, listed in `signoff/pending`).
+`scripts/compare_floorplans.tcl` compares the outline, rows, pins and macros of two databases (the base and the
+drop), and is seen to fail on a macro moved by one site and a pin moved by one track.
 
 | script | checks | seen to fail with |
 |---|---|---|
@@ -64,6 +69,8 @@ trigger latency 6 cycles, layout figures measured), and `scripts/outline.py` giv
 | `scripts/trigger_latency.py` | 6 cycles from the FFT output register to the trigger pin (bound 7) | `--fault late_trigger` (one more flop ahead of the pin), `--fault no_violation` (a mask that no bin violates) |
 | `scripts/layout_figures.tcl` | utilization, clock insertion and skew at the port registers from the routed database | the placed database, which has no clock tree (in the record) |
 | `scripts/outline.py` | the core and die for 52% from the routed base netlist's cell area | a report without cell or macro area |
+| `scripts/compare_floorplans.tcl` | outline, rows, every pin and every macro of two databases | a copy with one macro moved one site, a copy with one pin moved one track (`FLOORPLAN_FAULT`) |
+| `flow/check_views.py` | every hand-off view read back with the tools alone, the models' arcs and the hand-off SDC against the block's own timing | `make views-faults` (a truncated Liberty, a missing SPEF) |
 
 ## Layout of the repository
 
@@ -76,7 +83,8 @@ trigger latency 6 cycles, layout figures measured), and `scripts/outline.py` giv
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | synthesis, floorplan, power grid, placement, scan, clock tree, routing, final repair, ECO and view scripts |
 | scripts/ | the project's own checks (scan shift, four-state, trigger latency, layout figures) and the outline derivation |
-| signoff/ | sign-off configuration, locked limits and the list of open items |
+| signoff/ | sign-off configurations of both revisions, locked limits and the list of open items |
+| eco/ | the drop revision: RTL and bench patches, its floorplan script and make targets |
 | runs/ | table of runs, records, layout picture |
 
 ## Building and testing
@@ -94,11 +102,15 @@ design, bench, coverage and mutants), takes the flow through global placement wi
 constraint checks, and runs sign-off's early check on the placed database. The last line gives the count of
 passed and failed steps.
 
-Other targets: `make synth`, `make place`, `make flow` (through GDS), `make views` (hand-off views), `make sims`
-(the netlist simulations) and `make signoff` (everything from a clean checkout, then the whole sign-off run and the
-project's own scripts). `build/` may be a link to a cache folder; stages restart from the one whose inputs changed.
+Other targets: `make synth`, `make place`, `make flow` (through GDS), `make views` (hand-off views of each
+revision whose final database exists, with their check), `make sims` (the netlist simulations) and `make signoff`
+(everything from a clean checkout: the base to GDS, its whole sign-off run and the project's own scripts, then
+the same for the drop). The drop's targets are `make drop-src` (a copy of the sources with the patches of
+`eco/`), `make drop-function`, `make drop-flow` (the base's stages in the base's floorplan, from the base's final
+database), `make drop-compare` and `make drop-signoff`. `build/` may be a link to a cache folder; stages restart
+from the one whose inputs changed.
 
 The flow's last stage, after detailed routing, repairs on extracted parasitics and reroutes the nets it touched
 (`flow/final.tcl`), and then runs an ECO on the extracted final database (`flow/eco_final.tcl`) for the SRAM pins,
-slow clock nets and the port registers' clocks. From an empty build folder the flow takes about three and a half
-hours to GDS on this machine (stage times in the run records), and a whole sign-off run about an hour.
+slow clock nets and the port registers' clocks. From an empty build folder the base takes about three hours to
+GDS on this machine (stage times in the run records), and a whole sign-off run about an hour.
