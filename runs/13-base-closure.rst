@@ -83,10 +83,23 @@ Fixes for the next run
   check comes after every clock edit and takes 0.15 ns at the slow corner.
 - ``flow/cts.tcl``: the gate copies' groups of at most 8 registers also stay within 60 um.
 
-A trial of the new ECO on a copy of base1's final database (a second ECO pass over the first; instance names of
-the new cells changed to avoid the first pass's names) buffered 25 SRAM inputs, split 145 clock nets for slew,
-moved 5 port registers and routed 894 nets again, with 0 router violations and 0 antenna nets. Its sign-off
-timing check follows below.
+Two trials of the new ECO ran on copies of base1's final database, each a second ECO pass over the first (the
+new cells' names changed to avoid the first pass's), followed by extraction and ``signoff run --only timing``:
+
+==========================================  ==============  =================  =============================
+ECO                                         electrical      clock-pin slew     slack
+==========================================  ==============  =================  =============================
+base1's own (one SRAM pass, check first)    1 SRAM pin      209.77 ps, 13      all pass (+0.364 / +0.036)
+trial 1 (as committed)                      clean           246.93 ps, 6       all pass (+0.330 / +0.024)
+trial 2 (slew loads by 8 within 50 um)      clean           177.38 ps, 4       hold -0.181 ns, 37 endpoints
+==========================================  ==============  =================  =============================
+
+Trial 1 buffered 25 SRAM inputs, split 145 clock nets and moved 5 port registers (894 nets routed again). Trial 2
+split 611 clock nets into groups of at most 8 within 50 um and moved one driver to its loads; the clock pins
+improved, but the copies shifted arrivals between neighbouring flops of the FFT delay lines, and 37 scan paths
+missed hold. The committed ECO is trial 1's. The clock pins that stay over 150 ps in trial 1 are the read flops
+along the edge of persistence bank 5 (``rdata_reg``), whose leaf net spans the bank's pin row; they need a
+tree that clusters those flops by the bank's edge, which no run has tried yet.
 
 Correlation of the flow with sign-off
 -------------------------------------
@@ -100,5 +113,6 @@ routing, so a flow result at or above zero leaves sign-off about 0.15 ns of setu
 Not done
 --------
 
-- No whole run with the fixes above has been made, so the base is not signed off.
-- base2's sign-off run was still going when this record was written.
+- No whole run with the fixes above has been made, so the base is not signed off. The trials ran over an ECO'd
+  database and are no whole run.
+- base2's sign-off run: see below.
