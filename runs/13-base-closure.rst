@@ -115,4 +115,11 @@ Not done
 
 - No whole run with the fixes above has been made, so the base is not signed off. The trials ran over an ECO'd
   database and are no whole run.
-- base2's sign-off run: see below.
+- base2's whole sign-off run ended like base1's: ``SIGNOFF FAIL``, 27 checks passed, ``record`` failed, clocks
+  and electrical open. Setup +0.394 ns and hold +0.045 ns (func slow, typical, fast setup +0.394, +1.629,
+  +2.238 ns; hold +0.098, +0.069, +0.045 ns; shift setup +23.066 ns, hold +0.045 ns), clock latency 2.540 ns,
+  port skew 0.399 ns, IR 0.131%, 33.2 mW, DRC and LVS clean. Clock-pin slew 238.52 ps on 14 pins (the ECO's
+  port-register group again), and nine SRAM data inputs over 0.595 ns, worst
+  ``u_capture.u_buf3.u_macro/A_DIN[12]`` at 1.063 ns: the ECO's hold repair put a ``dlygate4sd2_1`` at the far
+  end of a 270 um net to the pin, after the ECO's SRAM pass. The committed ECO runs that pass again after its
+  repairs, which is the case trial 1 showed on base1.

@@ -40,3 +40,4 @@ run did not reach that stage.
    29, eco-base1, GDS and sign-off, +0.217, 0.000, +0.017, 0, 0, "895,882", Closure of the base
    30, grt-base2, global routing, +0.030, 0.000, +0.072, 0, -, "891,988", Detours round the SRAM stacks
    31, route-base2, detailed routing, +0.027, 0.000, +0.022, 0, 0, -, Detours round the SRAM stacks
+   32, eco-base2, GDS and sign-off, +0.224, 0.000, +0.024, 0, 0, "897,312", Closure of the base
