@@ -21,7 +21,9 @@ among them slack in both modes at all three corners, port skew, DRC, LVS, IR dro
 are the clock-pin slew at the typical corner (13 pins, worst 209.77 ps against 150 ps), the slew at one SRAM input
 (0.6759 ns against 0.5952 ns), and the check of the recorded figures, whose reference run was eco-t12-count. The
 causes lie in the final ECO, and its fixes are in `flow/eco_final.tcl` and `flow/cts.tcl` but not yet in a whole
-run (record "Closure of the base in the frozen outline"). `signoff/pending` lists every open item.
+run (record "Closure of the base in the frozen outline"). A second run, eco-base2 (commit 8ff9c1b), with the
+global-route capacitance fitted to extraction, routed within 3 ps of its global-route timing and ended the same
+way (setup +0.394 ns, hold +0.045 ns, the same three checks open). `signoff/pending` lists every open item.
 
 The drop revision (channel power over four bin bands) is specified, reviewed, modelled and written as patches in
 `eco/`; its function checks pass on the patched copy, and `make drop-flow` builds it in the base's floorplan. Its
