@@ -94,6 +94,71 @@ clock_tree_synthesis -clk_nets {clk_core hclk} -sink_clustering_enable -sink_clu
   -apply_ndr none -repair_clock_nets
 step_done clock_tree_synthesis
 
+# Far sinks
+# The tree builder's branch buffers also drive the sinks that no leaf cluster took, wherever these lie: in
+# eco-base2 the branch buffers at y = 538 um, above persistence bank 5, clocked read flops of that bank 320 um
+# below them (nets of 430 to 570 um), and after the ECO split one such pin slewed 247 ps at the typical corner
+# against 150. Every sink of a buffer that lies more than 80 um from it is given a leaf buffer of its own, by
+# groups of at most 8 within 60 um, placed among them and fed from the same net: these sinks then sit one
+# buffer down, as the clustered sinks do.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set units [$block getDbUnitsPerMicron]
+set far_groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 80 * $units} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far]} {
+    lappend far_groups $net $far
+  }
+}
+set far_buffers 0
+set far_sinks 0
+foreach {net far} $far_groups {
+  foreach group [compact_groups $far 8 60.0] {
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_far_$far_buffers"]
+    set far_net [odb::dbNet_create $block "clk_far_$far_buffers"]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $far_net
+      incr sum_x $x
+      incr sum_y $y
+      incr far_sinks
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+  }
+}
+puts "far sinks: $far_sinks on [expr {[llength $far_groups] / 2}] nets, new leaf buffers $far_buffers"
+step_done far_sinks
+
 # Clock net of a tree buffer's input, followed up through buffers to the port; empty behind a clock gate
 proc tree_root {net} {
   foreach bterm [$net getBTerms] {

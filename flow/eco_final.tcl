@@ -224,7 +224,8 @@ puts [format "port registers more than 0.2 ns off the mean (%.3f ns): %d, new cl
 # in eco-base1, where the check stood before those moves and took 0.19 ns at the slow corner. It now comes after
 # every clock edit, and each clock net with a sink slewing over 0.15 ns at the slow corner gets a copy of its
 # driver beside half of its loads. Grouping the loads by 8 within 50 um instead made 611 copies and broke hold on
-# 37 endpoints in a trial, so the halving stays.
+# 37 endpoints in a trial, so the halving stays. The driver itself moves to the middle of the loads it keeps: a
+# tree buffer 320 um from its last read flop left 247 ps at that pin in a trial on eco-base1.
 set slow_clock_nets {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
@@ -236,6 +237,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set clock_copies 0
+set drivers_moved 0
 foreach net $slow_clock_nets {
   set driver ""
   set loads {}
@@ -247,11 +249,27 @@ foreach net $slow_clock_nets {
       lappend loads [list $iterm $x $y]
     }
   }
-  if {$driver eq "" || [llength $loads] < 2} {
+  if {$driver eq ""} {
     continue
   }
   set inst [$driver getInst]
+  if {[llength $loads] < 2} {
+    lassign [lindex $loads 0] iterm x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr drivers_moved
+    continue
+  }
   set groups [place_groups $loads [expr {([llength $loads] + 1) / 2}]]
+  set sum_x 0
+  set sum_y 0
+  foreach load [lindex $groups 0] {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  $inst setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+  $inst setPlacementStatus PLACED
+  incr drivers_moved
   set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slew_$clock_copies"]
   set copy_net [odb::dbNet_create $block "[$net getName]_slew_$clock_copies"]
   $copy_net setSigType CLOCK
@@ -274,7 +292,7 @@ foreach net $slow_clock_nets {
   $copy setPlacementStatus PLACED
   incr clock_copies
 }
-puts "clock nets split for slew: $clock_copies"
+puts "clock nets split for slew: $clock_copies, drivers moved to their loads: $drivers_moved"
 
 split_clock_fanout 8
 
