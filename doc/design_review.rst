@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again later from the plan alone. The
 channel-power plan of the drop revision got the same review (DR10 to DR16). DR17 and DR18 are faults of the
-design and its constraints that the base's layout and sign-off runs showed. Each row is a fault shown by a worked
+design and its constraints that the base's layout and sign-off runs showed, and DR19 is a fault of the drop's
+specification found by bounding the frame power that the transform can produce. Each row is a fault shown by a worked
 case, with the fix taken into the specification and the bench run or flow run that covers it. Bench runs are named
 by their ``+test=`` argument.
 
@@ -84,13 +85,13 @@ by their ``+test=`` argument.
    * - DR10
      - Between bursts the input is silent, so every band sums 0 and every level is 0. With band 2 as the main band and bands 1 and 3 adjacent at a limit of -15,307 (-45 dB), both ratios are 0 and valid, 0 > -15,307, and ``LIMIT`` 1 and 3 are set in every frame without the main signal. Noise alone gives ratios near 0 dB and the same flags, so a good burst radio fails its adjacent-channel check.
      - high
-     - As proposed, with the field read in place rather than copied (see DR11). A ratio is valid only while the main band's level is at least ``MAIN_MIN``, a new field in ``CHAN_CFG[31:16]`` (reset 0). Below it every ``RATIO`` and ``RATIO_VALID`` is 0 and no adjacent band is checked, while a band that is not adjacent is still checked on its level. In the failing case ``MAIN_MIN`` = 35,840 (the neighbours' noise level of 20,480 plus 15,307) leaves the silent and the noise-only frames unchecked and still flags band 3 in the burst frame. The interface gets the field, the set-up advice and a row for a main band below ``MAIN_MIN``.
-     - model self-test ``channel main minimum``, bench ``channel_ratio`` (drop)
+     - As proposed, with the field read in place rather than copied (see DR11). A ratio is valid only while the main band's level is at least ``MAIN_MIN``, a new field in ``CHAN_CFG[31:16]`` (reset 0). Below it every ``RATIO`` and ``RATIO_VALID`` is 0 and no adjacent band is checked, while a band that is not adjacent is still checked on its level. In the failing case ``MAIN_MIN`` just above the neighbours' noise level plus 15,307 (29,696 in the example as DR19 corrected it) leaves the silent and the noise-only frames unchecked and still flags band 3 in the burst frame. The interface gets the field, the set-up advice and a row for a main band below ``MAIN_MIN``.
+     - model self-test ``channel main minimum``, bench ``channel`` (drop)
    * - DR11
      - The floorplan document puts the drop at 42,700 um2 with about two points of margin, the channel-power plan at 63,000 um2 with less than half a point. Both add 12% for the tree and repair, but the base grew 15 to 16% from synthesis to route: the automatic outline of 4,564 sites by 363 rows at 52% stands for about 820,700 um2 after synthesis, against 946,112 um2 routed. The 21 um2 per cell also leaves 8.3 um2 for each of the 1,700 logic cells, below the base's routed mean of about 10.4 um2 outside its flops (946,112 um2 less about 7,010 scan flops at 63.5 um2, over 48,360 cells), although the unit's logic is mostly adders and multiplexers (``sg13g2_xor2_1`` 14.5 um2, ``sg13g2_mux2_1`` 18.1 um2). Counted that way the unit is about 66,500 um2 and places at 56.1% (55.9% even from 63,000 um2), the same as 8% more logic on the base (56.1%). No margin to the planned 56% is left, and the outline cannot grow.
      - medium
      - As proposed, with the saving, but in the channel-power plan (Size) instead of the floorplan document. It derives the drop's area once from the base's routed figures, at 75.9 um2 for each synthesized flip-flop (63.5 um2 after scan replacement plus the clock tree) and 8.4 um2 for each synthesized logic cell, and holds the drop to 56.0% of the frozen outline, which leaves 74,100 um2. The frame-end copies of ``CHAN_CFG`` and ``BAND_LIMIT`` are removed (70 flops). Writes of them that arrive in cycles 0 to 9 after the end of a frame with a band enabled are held until cycle 10, which gives the outcome of the copy because the checks end in cycle 9, at the cost of up to 10 core cycles of wait states. With ``MAIN_MIN`` the unit is 721 flops and 1,770 logic cells, 69,600 um2 or 55.76%, a margin of 4,500 um2. Keeping the copies would give 56.05%. The first synthesis of the drop is read against 74,100 um2 before layout.
-     - the drop's first synthesis (``make drop-synth``, per-unit report) against the channel-power plan (Size), bench ``channel_settings`` (drop) for the write hold
+     - the drop's first synthesis (``make drop-synth``, per-unit report) against the channel-power plan (Size), bench ``channel`` (drop) for the write hold
    * - DR12
      - S = 188,671 gives ``LEVEL`` 17,857, or 52.4950 dB against 52.7571 dB, which is 0.26201 dB low and outside the stated 0 to 0.2620 dB. The worst case is 0.26204 dB (S = 396,479,168,511). The ratio's bound of 0.2620 dB either way also fails when ``sat16`` clips (a band of 2^36 against a main band of 1 reads 32,767, or 96.33 dB, for 108.37 dB) and when a sum is 0. A band weaker than the main band can have a ratio of 0 (S = 2,048 against 2,049, both at 11,264).
      - low
@@ -100,22 +101,22 @@ by their ``+test=`` argument.
      - The band table says that bins 1, 2 and 3 arrive at positions 128, 64 and 192 in that order. Positions arrive in increasing order, so bin 2 (position 64) comes first, then bin 1 (128), then bin 3 (192), and a bench that follows the table expects the wrong order.
      - low
      - As proposed. The row reads "positions 64, 128 and 192, that is bins 2, 1 and 3 in that order".
-     - model self-test ``channel bit reversal``, bench ``channel_bands`` (drop)
+     - model self-test ``channel bit reversal``, bench ``channel`` (drop)
    * - DR14
      - "``BAND_CFG`` and ``BAND_LIMIT`` written in one frame" is wrong at the frame end: a ``BAND_CFG`` write taken at position 100 and a ``BAND_LIMIT`` write taken at position 255 give the frame its old bands and its old limits. The four ``BAND_CFG`` writes of a new set-up can also straddle a frame start, and that frame is summed with some old and some new bands (moving a main band and its neighbours sets their ``LIMIT`` bits). No row states this, and software cannot tell which frame it was.
      - low
      - As proposed. The row names its window: ``BAND_LIMIT`` written at positions 0 to 254 of a frame and ``BAND_CFG`` at its position 0 or later. The specification gives both cases of the example (``BAND_LIMIT`` at position 100 or 255), and a new row states that a set-up written in several transfers applies register by register. The interface gives the rule for the first clean frame: after the last write software reads ``FRAME_COUNT`` (N), results with sequence number N+1 or later (modulo 2^16) use only the new settings, and ``CHAN_IRQ_STATUS`` is cleared once such a frame is published, with that frame's violations read from ``OVER``.
-     - model self-test ``channel write windows``, bench ``channel_settings`` (drop)
+     - model self-test ``channel write windows``, bench ``channel`` (drop)
    * - DR15
      - The plan gates only the published-sum registers, and its steps 4 to 9 and 20 run at every frame end. Frame n is published with band 0 over its limit (``OVER`` 1), then software clears ``ENABLE``, so frame n+1 has no band. At its end the converter runs again on frame n's sums, the compare writes ``OVER`` 0 because the new copy of ``ENABLE`` is 0, and step 20 sets ``CHAN_RESULT``, while ``CHAN_STATUS`` still shows sequence number n. Nothing should have been published and the previous results should stand.
      - medium
      - As proposed. Steps 3 to 20 of the plan's pipeline run only for a frame that had a band enabled at its start, because the publication counter starts only then, so sums, levels, status, main band, sequence number and the interrupt bits all load only for such a frame. The specification and the interface list what stays. In the failing case frame n+1 publishes nothing, ``CHAN_STATUS`` keeps sequence number n with ``OVER`` 1, and ``CHAN_RESULT`` is not set.
-     - model self-test ``channel frame without a band``, bench ``channel_results`` (drop)
+     - model self-test ``channel frame without a band``, bench ``channel`` (drop)
    * - DR16
      - The rule for reading one frame (``BAND_SUM_LO`` first, ``CHAN_STATUS`` last, equal sequence numbers) fails at the first publication after a core reset, because the reset state also has sequence number 0. Software enables band 0 and sets ``CAPTURE_RUN``, reads ``BAND_SUM_LO0`` (0, reset state, ``CHAN_SUM_HI`` gives sequence 0), frame 0 is published, and ``BAND_LEVEL0`` and ``CHAN_STATUS`` (sequence 0, ``ENABLED`` 0x1) follow. Both numbers are 0, so a zero sum is kept with frame 0's level.
      - low
      - As proposed. Software reads ``CHAN_STATUS`` first and last, and keeps the words read in between if both sequence numbers agree and ``ENABLED`` is nonzero in the first read. In the failing case the first read shows ``ENABLED`` 0, so the zero sum is read again rather than kept with frame 0's level.
-     - model self-test ``channel first publication``, bench ``channel_reset`` (drop)
+     - model self-test ``channel first publication``, bench ``channel_resets`` (drop)
    * - DR17
      - The IQ sample register ``u_capture.sample`` was clocked by the capture unit's gated clock, although DR1 keeps every port register on the free-running clock. In the base layout eco-t12-count its flops arrived at up to 3.81 ns against a block mean of 3.132 ns at the slow corner, and sign-off's port skew failed (0.677 ns against 0.5 ns).
      - medium
@@ -126,6 +127,11 @@ by their ``+test=`` argument.
      - medium
      - The exception names only the D pins of the core registers that take bus data (the register file and the request synchronizer), which carry nothing while ``scan_en`` is high. The lockup latch's hold is judged in shift.
      - run record "Hold exceptions in shift", sign-off timing in shift
+   * - DR19
+     - The specification let ``LEVEL`` run to 39,936 and built its adjacent-channel example on main-band sums of 2^35 and 2^36 with ``MAIN_MIN`` at 35,840. Because the FFT scales by 1/256, a frame's power is at most 2,148,705,256 (level 31,744), and a frame of constant full-scale corners reaches 2,141,065,922 (level 31,737). No main band can reach 35,840, so software set up from the example forms no ratio and checks no adjacent band in any frame. The ratio's clamp at 32,767 is out of reach too, and the largest ratio that the drop's bench formed was +1,203.
+     - medium
+     - 2^39 and 39,936 stay in the specification as limits of the number format, and the reachable range is stated once: every band sum at most 2,148,705,256, every level at most 31,744 and every ratio within 31,744 either way, so the clamp is kept for the format and never reached and a ``MAIN_MIN`` above 31,744 forms no ratio. The example now has noise of 2^14 in each neighbour, ``MAIN_MIN`` 29,696 (0x7400) and burst sums of 2^15, 2^30 and 2^16, with the same ratios (-15,360 and -14,336) and the same outcome. The RTL is unchanged.
+     - model self-test ``channel reachable range``, bench ``channel`` (drop), whose session 2 puts a neighbour at level 30,619 over a main band at 2,048 (ratio 28,571) against limits of 28,570, 28,571 and 28,572, after a frame whose main band lies just under ``MAIN_MIN``
 
 Checked and found sound in the same readings: the capture rotation at the nominal rate, the two-port delay lines
 (the read address leads the write, so the ports never meet one address), the count read-modify-write (an address
@@ -133,12 +139,12 @@ recurs 254 cycles after its write), the six-cycle trigger path, the SRAM read pa
 flop at the macro, the port budgets, the 7.0 ns crossing bound, the pin counts against the free edges, the time to
 saturate a count, and hold at the SRAM inputs.
 
-The review of the drop found these sound: a band sum of 2^39 at full scale over 256 bins in 40 bits, ``LEVEL``
-from 0 to 39,936 and the rows of the level table, band sizes for one bin, a full band and a band wrapping through
+The review of the drop found these sound: 40 bits for a band sum (the format's 2^39 at full scale over 256 bins,
+although DR19 shows that a real frame stays near 2^31), the level table, band sizes for one bin, a full band and a band wrapping through
 bin 255, bin 10 at position 80, the copy points against writes taken in the copy cycles, the hand-over of the
 accumulators between back-to-back frames (the final sum and the next position 0 meet at one edge in cycle 3), the
 main band entering the converter first, the read hold covering every change of a result (cycles 4 to 10), the
--45 dB example, the six-cycle trigger path and one spectrum per 256 cycles (the unit is a branch), the one
+-45 dB limit of the example (whose sums DR19 later replaced), the six-cycle trigger path and one spectrum per 256 cycles (the unit is a branch), the one
 synchronizer carrying both interrupt sources, and the counts of the settings (143 flops) and copies (138 flops).
 The hold of 16 ``hclk`` cycles after ``hresetn`` still covers an in-flight read held to cycle 20 in a worked
 timeline, but by only one to three ``hclk`` cycles, so the RTL's worst case must confirm it.

@@ -361,17 +361,24 @@ LOW   HIGH   bins                    note
 Sum and level
 ~~~~~~~~~~~~~
 
-The band sum ``S`` is the total of ``P`` over the band's bins in one frame, a 40-bit unsigned value. ``P`` is at
-most 2^31 (both parts at -32768), so even a band of 256 bins at full scale reaches only 2^39
-(0x80_0000_0000). The 40 bits hold that, and the sum never wraps or saturates. ``S`` has the width of ``F``, and a
-band of all 256 bins gives ``S = F``.
+The band sum ``S`` is the total of ``P`` over the band's bins in one frame, a 40-bit unsigned value. ``S`` has the
+width of ``F``, and a band of all 256 bins gives ``S = F``. The 40 bits are sized for the number format rather than
+for real frames. ``P`` can be at most 2^31 (both parts at -32768), and 256 such bins would add up to 2^39
+(0x80_0000_0000), so the sum never wraps or saturates.
+
+A real frame stays far below that. The FFT scales by 1/256, so the power of a whole frame is the mean power of its
+256 windowed samples (at most 2^31) plus what rounding adds in the butterflies and twiddles. Carried through the
+four stages, this bounds ``F``, and so every band sum, at 2,148,705,256, just over 2^31. A frame of constant
+full-scale corners with a rectangular window comes within 0.4% of the bound, with 2,141,065,922 in bin 0. The
+model's self-test derives the bound and runs such frames (item channel reachable range).
 
 The level is the frame log power of the sum, in the units and with the formula of ``G``::
 
     LEVEL = 0                     if S = 0
     LEVEL = 1024*e + m            otherwise, where e = floor(log2(S)) and m = the 10 bits after the leading one
 
-One step is 1/1024 octave (0.00294 dB), so one dB is about 340.17 steps and ``LEVEL`` runs from 0 to 39,936.
+One step is 1/1024 octave (0.00294 dB), so one dB is about 340.17 steps. The format would allow ``LEVEL`` up to
+39,936 (a sum of 2^39), but a real frame gives at most 31,744, the level of 2,148,705,256.
 
 ==============  ========  ===============  ===================
 S               LEVEL     10*log10(S)      LEVEL in dB
@@ -379,18 +386,19 @@ S               LEVEL     10*log10(S)      LEVEL in dB
 0 or 1          0         (none) or 0      0
 3               1,536     4.771            4.515
 1,000,000       20,385    60.000           59.927
-2^36            36,864    108.371          108.371
+2,141,065,922   31,737    93.306           93.299
+2,148,705,256   31,744    93.322           93.319
 2^39            39,936    117.402          117.402
 ==============  ========  ===============  ===================
 
 Read as dB (``LEVEL * 10*log10(2) / 1024``), the level is never high and is low by less than 0.2621 dB against
 ``10*log10(S)``. The mantissa stands for ``log2(1 + x)`` by ``x``, which is up to 0.08607 octave low near ``x =
-0.4427``, and the truncation adds less than 1/1024 octave. The two add up just below a mantissa step, so S =
-188,671 gives ``LEVEL`` 17,857, or 52.4950 dB against 52.7571 dB (0.26201 dB low), and the worst sum,
-396,479,168,511, reads 0.26204 dB low. Software that needs better accuracy reads the sum. Note that the level
-never decreases as the sum grows. A limit written as the level of a linear threshold ``T`` (``LIMIT =
-LEVEL(T)``) therefore flags only sums above ``T``, and misses only sums within one step of ``T`` (at most 2^-10 of
-``T``, or 0.0042 dB, for ``T`` of 1024 or more).
+0.4427``, and the truncation adds less than 1/1024 octave. The two add up just below a mantissa step, so S = 188,671
+gives ``LEVEL`` 17,857, or 52.4950 dB against 52.7571 dB (0.26201 dB low), and the worst sum of the format,
+396,479,168,511, reads 0.26204 dB low. Software that needs better accuracy reads the sum. Note that the level never
+decreases as the sum grows. A limit written as the level of a linear threshold ``T`` (``LIMIT = LEVEL(T)``)
+therefore flags only sums above ``T``, and misses only sums within one step of ``T`` (at most 2^-10 of ``T``, or
+0.0042 dB, for ``T`` of 1024 or more).
 
 Ratio
 ~~~~~
@@ -405,6 +413,10 @@ are formed. Every band gets a ratio to the main band in the same units::
 ``sat16`` clamps to -32,768 and 32,767 (about -96.3 and +96.3 dB). ``RATIO_VALID`` is set in the first case. The
 main band itself has a ratio of 0, which is valid while its level is at least ``MAIN_MIN``.
 
+The clamp is kept for the format, whose levels would reach 39,936, but a real frame never reaches it. Every level
+of a real frame lies between 0 and 31,744, so every ratio lies between -31,744 and 31,744 (about -93.3 and +93.3
+dB). For the same reason a ``MAIN_MIN`` above 31,744 forms no ratio in any frame.
+
 A burst radio is silent between bursts. In those frames every band sums 0 or only noise, the levels are about
 equal, and every ratio is near 0 dB, far above any adjacent-channel limit. ``MAIN_MIN`` keeps such frames out of
 the checks. Below it every ``RATIO`` and ``RATIO_VALID`` is 0 and no adjacent band is checked, while a band that is
@@ -414,12 +426,12 @@ limit, because noise alone can then never exceed the limit. With ``MAIN_MIN`` at
 is 0 has a level of 0, the same as a sum of 1, and every ratio equals the band's own level. Any ``MAIN_MIN`` of 1
 or more makes the ratios of such a frame invalid.
 
-While both sums are nonzero and the ratio is not clipped, the ratio lies within 0.2621 dB of ``10*log10(S /
-S_main)`` either way, since each level is low by less than that. Outside those cases the bound does not hold. For
-example, a band of 2^36 against a main band of 1 reads 32,767 (96.33 dB) for 108.37 dB. A band weaker than the
-main band has a ratio of 0 or less. The ratio is negative once the band's sum is nonzero and the main band is more
-than 1 + 2^-10 times as strong, because closer sums can share a level (2,048 and 2,049 both give 11,264, a ratio
-of 0).
+While both sums are nonzero, the ratio lies within 0.2621 dB of ``10*log10(S / S_main)`` either way, since each
+level is low by less than that. A zero sum breaks the bound, because it has the level of a sum of 1. For example, in
+a frame of constant full-scale corners, a band of bin 0 against a main band of bin 1 (sum 0) reads 31,737 (93.30 dB)
+with ``MAIN_MIN`` at 0, while the true ratio is unbounded. A band weaker than the main band has a ratio of 0 or
+less. The ratio is negative once the band's sum is nonzero and the main band is more than 1 + 2^-10 times as strong,
+because closer sums can share a level (2,048 and 2,049 both give 11,264, a ratio of 0).
 
 Limit check
 ~~~~~~~~~~~
@@ -434,15 +446,15 @@ unless it is marked adjacent, in which case it is checked against its ratio to t
 equal to the limit passes. An adjacent band is not checked while the main band is disabled or below ``MAIN_MIN``.
 There is no lower limit. ``LIMIT = 0xFFFF``, the reset value, never flags a band that is not adjacent.
 
-For example, let band 2 be the main band (bins 120 to 136) and bands 1 and 3 its neighbours (bins 103 to 119 and
-137 to 153), both adjacent, with a limit of -45 dB, ``LIMIT = round(-45 * 1024 / (10*log10(2))) = -15,307``
-(0xC435). Between bursts each neighbour carries noise of about 2^20 (level 20,480), so ``MAIN_MIN`` is set to
-35,840 (0x8C00, a main sum of 2^35), just above 20,480 + 15,307. A burst frame with sums 2^21, 2^36 and 2^22 in
-bands 1, 2 and 3 gives levels 21,504, 36,864 and 22,528. The main band is above ``MAIN_MIN``, the ratios are
--15,360 (-45.15 dB) and -14,336 (-42.14 dB), and band 3 is over its limit while band 1 is not. In a frame between
-bursts the main band sums 0 or about 2^20, which is below ``MAIN_MIN``, so no ratio is formed and no ``LIMIT`` bit
-is set. With ``MAIN_MIN`` left at 0, a silent frame would give ratios of 0, above -15,307, and set ``LIMIT`` 1 and
-3 in every frame between bursts.
+For example, let band 2 be the main band (bins 120 to 136) and bands 1 and 3 its neighbours (bins 103 to 119 and 137
+to 153), both adjacent, with a limit of -45 dB, ``LIMIT = round(-45 * 1024 / (10*log10(2))) = -15,307`` (0xC435).
+Between bursts each neighbour carries noise of about 2^14 (level 14,336), so ``MAIN_MIN`` is set to 29,696 (0x7400,
+a main sum of 2^29), just above 14,336 + 15,307 = 29,643. A burst frame with sums 2^15, 2^30 and 2^16 in bands 1, 2
+and 3 gives levels 15,360, 30,720 and 16,384. Its main band holds about half the power of a full-scale frame, so the
+frame can occur. The main band is above ``MAIN_MIN``, the ratios are -15,360 (-45.15 dB) and -14,336 (-42.14 dB),
+and band 3 is over its limit while band 1 is not. In a frame between bursts the main band sums 0 or about 2^14,
+which is below ``MAIN_MIN``, so no ratio is formed and no ``LIMIT`` bit is set. With ``MAIN_MIN`` left at 0, a
+silent frame would give ratios of 0, above -15,307, and set ``LIMIT`` 1 and 3 in every frame between bursts.
 
 Settings
 ~~~~~~~~

@@ -1079,6 +1079,56 @@ def _channel_self_test(model, check, rng, np):
           f"BAND_SUM_LO first keeps a reset sum with frame 0 {old_rule}; CHAN_STATUS first and last rejects it "
           f"{rejected}, keeps a clean read {bool(kept)}, rejects a read across the next publication {moved}")
 
+    # Reachable range. The FFT scales by 1/256, so a frame's power is the mean power of its samples plus what
+    # rounding adds. Each butterfly scales the frame's norm by 1/sqrt(2) and each twiddle by at most its largest
+    # coefficient, and every rounding adds at most half a step to each of the 512 parts.
+    parts = math.sqrt(2 * FRAME_SIZE)
+    gain = max(math.hypot(*model.twiddle(e)) for e in range(FRAME_SIZE)) / (1 << (model.TWIDDLE_WIDTH - 1))
+    norm = parts * 32768
+    for stage in range(4):
+        norm = (norm / math.sqrt(2) + parts / 2) / math.sqrt(2) + parts / 2
+        if stage < 3:
+            norm = gain * norm + parts / 2
+    bound = math.floor(norm * norm)
+    corners = [(32767, 32767), (-32768, 32767), (-32768, -32768), (32767, -32768)]
+    analyzer = model.Analyzer(drop=True)
+    analyzer.window = [65535] * FRAME_SIZE
+    analyzer.channel.set_band(0, 0, 0)
+    analyzer.channel.set_band(1, 1, 1)
+    analyzer.channel.set_main(1)
+    constant = [analyzer.frame([corner] * FRAME_SIZE) for corner in corners]
+    top = all(r.F == 2_141_065_922 and r.G == 31737 and r.channel.sums[:2] == [r.F, 0]
+              and r.channel.ratios[0] == 31737 and r.channel.ratio_valid[0] for r in constant)
+    picks = np.random.default_rng(31744).integers(0, 4, size=(16, FRAME_SIZE))
+    spread = [analyzer.frame([corners[c] for c in row]).F for row in picks]
+    turning = [analyzer.frame([corners[(n * step) % 4] for n in range(FRAME_SIZE)]).F for step in (1, 2, 3)]
+    reachable = (bound == 2_148_705_256 and model.frame_log(bound) == 31744 and 31744 < 32767
+                 and max(spread + turning) <= bound)
+
+    # The limit check's worked example with reachable sums: noise of about 2^14 per band, a burst of 2^30
+    noise = [0] * FRAME_SIZE
+    for k in range(103, 154):
+        noise[model.BITREV8[k]] = 964
+    burst = [0] * FRAME_SIZE
+    for k, power in ((110, 1 << 15), (128, 1 << 30), (140, 1 << 16)):
+        burst[model.BITREV8[k]] = power
+    main_min = model.frame_log(1 << 29)
+    unit, result = frame_with(main_min, burst)
+    example = (main_min == 29696 and 14336 - adjacent_limit < main_min and sum(burst) <= bound
+               and unit.read(model.CHAN_CFG) == 0x7400_0002 and result.levels[1:] == [15360, 30720, 16384]
+               and result.ratios == [0, -15360, 0, -14336] and result.over == [False, False, False, True])
+    for frame_powers in (silence, noise):
+        unit, result = frame_with(main_min, frame_powers)
+        example = example and result.ratio_valid == [False] * bands and not any(result.over)
+        unit, result = frame_with(0, frame_powers)
+        example = example and result.over == [False, True, False, True]
+    example = example and frame_with(0, noise)[1].levels[1:] == [14336] * 3
+    check("channel reachable range", reachable and top and example,
+          f"F <= {bound:,} (LEVEL {model.frame_log(bound):,}); constant full-scale corners give F "
+          f"{constant[0].F:,}, LEVEL {constant[0].G:,} and a ratio of {constant[0].channel.ratios[0]:,} against an "
+          f"empty main band {top}; {len(spread) + len(turning)} other corner frames reach F {max(spread + turning):,}; "
+          f"worked example with MAIN_MIN {main_min:,} {example}")
+
 
 def _self_test(model):
     import os
