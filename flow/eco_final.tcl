@@ -176,7 +176,11 @@ foreach net [$block getNets] {
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set port_buffers 0
 set moved_cells {}
-foreach group [compact_groups $off_pins 6 100.0] {
+set port_groups {}
+if {[llength $off_pins]} {
+  set port_groups [compact_groups $off_pins 6 100.0]
+}
+foreach group $port_groups {
   set sum_x 0
   set sum_y 0
   foreach entry $group {
@@ -225,7 +229,9 @@ puts [format "port registers more than 0.2 ns off the mean (%.3f ns): %d, new cl
 # every clock edit, and each clock net with a sink slewing over 0.15 ns at the slow corner gets a copy of its
 # driver beside half of its loads. Grouping the loads by 8 within 50 um instead made 611 copies and broke hold on
 # 37 endpoints in a trial, so the halving stays. The driver itself moves to the middle of the loads it keeps: a
-# tree buffer 320 um from its last read flop left 247 ps at that pin in a trial on eco-base1.
+# tree buffer 320 um from its last read flop left 247 ps at that pin in a trial on eco-base1. A buffer behind a
+# clock gate stays where it is, since the gate (a size-1 cell) then drove the wire to it at 1.08 ns of slew and
+# clocked its registers 0.5 ns late, which broke hold on 17 endpoints in a second trial.
 set slow_clock_nets {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
@@ -235,6 +241,18 @@ foreach pin [all_registers -clock_pins] {
       lappend slow_clock_nets $net
     }
   }
+}
+proc tree_driven {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      foreach source [[$iterm getNet] getITerms] {
+        if {[$source isOutputSignal]} {
+          return [string match sg13g2_buf_* [[[$source getInst] getMaster] getName]]
+        }
+      }
+    }
+  }
+  return 0
 }
 set clock_copies 0
 set drivers_moved 0
@@ -253,7 +271,11 @@ foreach net $slow_clock_nets {
     continue
   }
   set inst [$driver getInst]
+  set movable [tree_driven $inst]
   if {[llength $loads] < 2} {
+    if {!$movable} {
+      continue
+    }
     lassign [lindex $loads 0] iterm x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -267,9 +289,11 @@ foreach net $slow_clock_nets {
     incr sum_x [lindex $load 1]
     incr sum_y [lindex $load 2]
   }
-  $inst setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
-  $inst setPlacementStatus PLACED
-  incr drivers_moved
+  if {$movable} {
+    $inst setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+    $inst setPlacementStatus PLACED
+    incr drivers_moved
+  }
   set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slew_$clock_copies"]
   set copy_net [odb::dbNet_create $block "[$net getName]_slew_$clock_copies"]
   $copy_net setSigType CLOCK
