@@ -117,3 +117,26 @@ with ``MAIN_MIN``, frame-end copies removed   721         1,770   69,600      55
 so the first synthesis of the drop is read against the budget before the layout run: with the growth of the
 per-unit report over the base, flip-flops times 75.9 um2 plus logic cells times 8.4 um2 must stay within
 74,100 um2.
+
+Synthesis against the budget
+----------------------------
+
+The first synthesis missed the budget by far. The unit took 5,644 cells (760 flip-flops), mostly in four 40-bit
+accumulators with Kogge-Stone carries, a priority chain and a long shifter in the converter, a second subtractor
+for ``RATIO`` reads and a feedback multiplexer on every settings bit. The unit was then rebuilt with the same
+behaviour at its ports (same wait windows, same publication cycle): 32-bit Brent-Kung accumulators whose upper
+8 bits count the carries, the settings and levels behind clock gates, a leading-one tree, one subtractor shared
+by the checks and the ``RATIO`` reads, and one sum multiplexer for the converter and the reads.
+
+============================  ===========  ==========  ============  ==================
+synthesis (per-unit report)   flip-flops   logic       unit (um2)    drop by the rates
+============================  ===========  ==========  ============  ==================
+first                         760          4,786       79,989        104,230 um2
+rebuilt                       713          3,327       64,543        87,391 um2
+============================  ===========  ==========  ============  ==================
+
+By the plan's rates the rebuilt drop still exceeds its 74,100 um2 by about 13,300 um2, which puts the drop near
+56.7% of the frozen outline against the 56% that the requirements give. The logic count, twice the estimate, is
+the main miss, and the adders that the flow's synthesis maps for speed are most of it. The flat drop netlist holds
+45,201 cells (46,521 at first synthesis) against the corrected planned size of about 44,000. The layout gives the
+real figure.

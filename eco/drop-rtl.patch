@@ -81,13 +81,13 @@ diff -ruN base/rtl/rtsa_ahb_slave.sv drop/rtl/rtsa_ahb_slave.sv
 diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 --- base/rtl/rtsa_chanpower.sv
 +++ drop/rtl/rtsa_chanpower.sv
-@@ -0,0 +1,428 @@
+@@ -0,0 +1,601 @@
 +// Channel power: four band sums per frame, their levels, ratios to the main band and limit checks.
 +// Every frame that leaves the FFT is summed into four 40-bit band sums, with the bands copied at its first bin.
-+// After its last bin (cycle 0) we load the sums into the result registers in cycle 3 and run them through one
-+// log converter in cycles 4 to 8, main band first, with the check of each band a cycle behind its level. The
-+// checks read CHAN_CFG and BAND_LIMIT in place, so writes to them wait from cycle 0 to cycle 9, and reads of
-+// results wait from cycle 4 to cycle 19, so that software sees the frame whole from cycle 20 on.
++// After its last bin (cycle 0) we load the sums into the result registers in cycle 3, convert one band per cycle
++// in cycles 4 to 7, main band first, and check each band in the cycle after its level. The checks read CHAN_CFG
++// and BAND_LIMIT in place, so writes to them wait from cycle 0 to cycle 9, and reads of results wait from cycle
++// 4 to cycle 19, so that software sees the frame whole from cycle 20 on.
 +module rtsa_chanpower (
 +    input  logic        clk,
 +    input  logic        rst_n,
@@ -115,6 +115,10 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +
 +    // Cycles from the last bin in the FFT output register
 +    localparam logic [4:0] LOAD_CYCLE = 5'd3;
++    localparam logic [4:0] FIRST_SHIFT_CYCLE = 5'd5;
++    localparam logic [4:0] LAST_SHIFT_CYCLE = 5'd8;
++    localparam logic [4:0] FIRST_CHECK_CYCLE = 5'd6;
++    localparam logic [4:0] LAST_CHECK_CYCLE = 5'd9;
 +    localparam logic [4:0] WRITE_CYCLE = 5'd10;
 +    localparam logic [4:0] READ_HOLD_CYCLE = 5'd4;
 +    localparam logic [4:0] PUBLISH_CYCLE = 5'd20;
@@ -128,13 +132,69 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +    localparam logic [2:0] GROUP_BAND_SETTINGS = 3'b001;
 +    localparam logic [2:0] GROUP_BAND_RESULTS = 3'b010;
 +
-+    function automatic logic [15:0] level_ratio(logic [15:0] level, logic [15:0] reference);
-+        logic [16:0] difference;
-+        difference = {1'b0, level} - {1'b0, reference};
-+        if (difference[16] != difference[15]) begin
-+            return difference[16] ? 16'h8000 : 16'h7FFF;
++    // Synthesis maps every + and - with a Kogge-Stone carry network, which would make the four band adders
++    // the largest part of the unit. We write them, and the ratio subtractor, as Brent-Kung adders instead, with
++    // about half the cells in the carry network for four more levels of logic. Each band sum counts the carries
++    // out of its low 32 bits in its upper eight.
++    function automatic logic [32:0] add(logic [31:0] left, logic [31:0] right, logic carry);
++        logic [31:0] generate_bits;
++        logic [31:0] propagate_bits;
++        logic [31:0] half_sum;
++
++        half_sum = left ^ right;
++        generate_bits = left & right;
++        generate_bits[0] = generate_bits[0] | (half_sum[0] & carry);
++        propagate_bits = half_sum;
++
++        // Up the tree
++        for (int level = 0; level < 5; level++) begin
++            for (int i = 2 ** (level + 1) - 1; i < 32; i += 2 ** (level + 1)) begin
++                generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - 2 ** level]);
++                propagate_bits[i] = propagate_bits[i] & propagate_bits[i - 2 ** level];
++            end
 +        end
-+        return difference[15:0];
++
++        // Down the tree
++        for (int level = 3; level >= 0; level--) begin
++            for (int i = 3 * 2 ** level - 1; i < 32; i += 2 ** (level + 1)) begin
++                generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - 2 ** level]);
++                propagate_bits[i] = propagate_bits[i] & propagate_bits[i - 2 ** level];
++            end
++        end
++
++        return {generate_bits[31], half_sum ^ {generate_bits[30:0], carry}};
++    endfunction
++
++    // The carry out of the low 32 bits comes late, so the carries through the upper eight bits are formed
++    // without it and only enabled by it
++    function automatic logic [7:0] add_carry(logic [7:0] count, logic carry);
++        logic [7:0] passes;
++
++        passes[0] = 1'b1;
++        for (int i = 1; i < 8; i++) begin
++            passes[i] = passes[i - 1] & count[i - 1];
++        end
++        return count ^ (passes & {8{carry}});
++    endfunction
++
++    // Position of the leading one, 0 for a value of 0 or 1. We combine halves in a tree of six levels, because
++    // a priority chain over 40 bits is too deep for one cycle.
++    function automatic logic [5:0] leading_one(logic [39:0] value);
++        logic [63:0] found;
++        logic [5:0]  position [64];
++
++        found = 64'(value);
++        for (int i = 0; i < 64; i++) begin
++            position[i] = 6'd0;
++        end
++        for (int level = 0; level < 6; level++) begin
++            for (int block = 0; block < 32 >> level; block++) begin
++                position[block] = found[2 * block + 1] ? (position[2 * block + 1] | 6'(1 << level)) :
++                                  position[2 * block];
++                found[block] = found[2 * block + 1] | found[2 * block];
++            end
++        end
++        return position[0];
 +    endfunction
 +
 +    // Address decode, with eight bytes per band
@@ -157,37 +217,89 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +    logic [15:0]      band_limit [BANDS];
 +    logic [BANDS-1:0] band_adjacent;
 +    logic [4:0]       irq_enable;
++    logic             cfg_clk;
 +
-+    always_ff @(posedge clk or negedge rst_n) begin
++    rtsa_clock_gate u_cfg_gate (
++        .clk         (clk),
++        .enable      (chan_write && (chan_offset == OFFSET_CHAN_CFG)),
++        .test_enable (scan_en),
++        .gated_clk   (cfg_clk)
++    );
++
++    always_ff @(posedge cfg_clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            main_band <= 2'd0;
 +            main_min <= 16'd0;
-+            band_enable <= '0;
-+            band_adjacent <= '0;
++        end else begin
++            main_band <= chan_wdata[1:0];
++            main_min <= chan_wdata[31:16];
++        end
++    end
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
 +            irq_enable <= 5'd0;
-+            for (int b = 0; b < BANDS; b++) begin
-+                band_low[b] <= 8'h00;
-+                band_high[b] <= 8'hFF;
-+                band_limit[b] <= 16'hFFFF;
-+            end
-+        end else if (chan_write) begin
-+            if (chan_offset == OFFSET_CHAN_CFG) begin
-+                main_band <= chan_wdata[1:0];
-+                main_min <= chan_wdata[31:16];
-+            end
-+            if (chan_offset == OFFSET_CHAN_IRQ_ENABLE) begin
-+                irq_enable <= chan_wdata[4:0];
-+            end
-+            if (in_settings && !second_word) begin
-+                band_low[band_index] <= chan_wdata[7:0];
-+                band_high[band_index] <= chan_wdata[15:8];
-+                band_enable[band_index] <= chan_wdata[16];
-+            end
-+            if (in_settings && second_word) begin
-+                band_limit[band_index] <= chan_wdata[15:0];
-+                band_adjacent[band_index] <= chan_wdata[16];
++        end else if (chan_write && (chan_offset == OFFSET_CHAN_IRQ_ENABLE)) begin
++            irq_enable <= chan_wdata[4:0];
++        end
++    end
++
++    // HIGH and LIMIT are kept inverted, so that these gated registers reset to zero as the others do. A gated
++    // register sees no clock during reset, and a simulator takes an asynchronous reset only at its falling edge,
++    // which never comes when the reset is low from time zero.
++    for (genvar b = 0; b < BANDS; b++) begin : gen_settings
++        logic        band_write;
++        logic        cfg_band_clk;
++        logic        limit_band_clk;
++        logic [7:0]  low;
++        logic [7:0]  high_inverted;
++        logic        enable;
++        logic [15:0] limit_inverted;
++        logic        adjacent;
++
++        assign band_write = chan_write && in_settings && (band_index == 2'(b));
++
++        rtsa_clock_gate u_cfg_gate (
++            .clk         (clk),
++            .enable      (band_write && !second_word),
++            .test_enable (scan_en),
++            .gated_clk   (cfg_band_clk)
++        );
++
++        rtsa_clock_gate u_limit_gate (
++            .clk         (clk),
++            .enable      (band_write && second_word),
++            .test_enable (scan_en),
++            .gated_clk   (limit_band_clk)
++        );
++
++        always_ff @(posedge cfg_band_clk or negedge rst_n) begin
++            if (!rst_n) begin
++                low <= 8'h00;
++                high_inverted <= 8'd0;
++                enable <= 1'b0;
++            end else begin
++                low <= chan_wdata[7:0];
++                high_inverted <= ~chan_wdata[15:8];
++                enable <= chan_wdata[16];
 +            end
 +        end
++
++        always_ff @(posedge limit_band_clk or negedge rst_n) begin
++            if (!rst_n) begin
++                limit_inverted <= 16'd0;
++                adjacent <= 1'b0;
++            end else begin
++                limit_inverted <= ~chan_wdata[15:0];
++                adjacent <= chan_wdata[16];
++            end
++        end
++
++        assign band_low[b] = low;
++        assign band_high[b] = ~high_inverted;
++        assign band_enable[b] = enable;
++        assign band_limit[b] = ~limit_inverted;
++        assign band_adjacent[b] = adjacent;
 +    end
 +
 +    // Clock gates
@@ -196,6 +308,7 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +    logic       start_clk;
 +    logic       bin_clk;
 +    logic       sum_clk;
++    logic       seq_clk;
 +    logic       load_clk;
 +    logic [4:0] phase;
 +
@@ -223,6 +336,13 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +        .gated_clk   (sum_clk)
 +    );
 +
++    rtsa_clock_gate u_seq_gate (
++        .clk         (clk),
++        .enable      (p_valid && (p_pos == 8'd255)),
++        .test_enable (scan_en),
++        .gated_clk   (seq_clk)
++    );
++
 +    rtsa_clock_gate u_load_gate (
 +        .clk         (clk),
 +        .enable      (phase == LOAD_CYCLE),
@@ -230,10 +350,9 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +        .gated_clk   (load_clk)
 +    );
 +
-+    // Bands copied at the frame start. We keep each band as its first bin and its span, counted upward modulo
-+    // 256, so a band that wraps through bin 255 needs no case of its own.
++    // Bands copied at the frame start
 +    logic [7:0]       copy_low [BANDS];
-+    logic [7:0]       copy_span [BANDS];
++    logic [7:0]       copy_high [BANDS];
 +    logic [BANDS-1:0] copy_enable;
 +
 +    always_ff @(posedge start_clk or negedge rst_n) begin
@@ -241,13 +360,13 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +            copy_enable <= '0;
 +            for (int b = 0; b < BANDS; b++) begin
 +                copy_low[b] <= 8'd0;
-+                copy_span[b] <= 8'd0;
++                copy_high[b] <= 8'd0;
 +            end
 +        end else begin
 +            copy_enable <= band_enable;
 +            for (int b = 0; b < BANDS; b++) begin
 +                copy_low[b] <= band_low[b];
-+                copy_span[b] <= band_high[b] - band_low[b];
++                copy_high[b] <= band_high[b];
 +            end
 +        end
 +    end
@@ -268,6 +387,7 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +    logic [7:0]       bin_s1;
 +    logic [BANDS-1:0] member_s1;
 +    logic [BANDS-1:0] member;
++    logic             first_bin;
 +
 +    always_ff @(posedge bin_clk) begin
 +        pos_s1 <= y_pos;
@@ -275,34 +395,52 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +
 +    assign bin_s1 = {<<{pos_s1}};
 +
++    // A band with LOW above HIGH wraps through bin 255, and then takes the bins on either side of its gap
 +    for (genvar b = 0; b < BANDS; b++) begin : gen_member
-+        logic [7:0] distance;
++        logic above_low;
++        logic below_high;
 +
-+        assign distance = bin_s1 - copy_low[b];
-+        assign member_s1[b] = copy_enable[b] && (distance <= copy_span[b]);
++        assign above_low = bin_s1 >= copy_low[b];
++        assign below_high = bin_s1 <= copy_high[b];
++        assign member_s1[b] = copy_enable[b] &&
++                              ((copy_low[b] > copy_high[b]) ? (above_low || below_high) : (above_low && below_high));
 +    end
 +
++    // The restart at position 0 is registered with the membership, because it fans out to all 160 sum bits
 +    always_ff @(posedge clk) begin
 +        member <= member_s1;
++        first_bin <= pos_s1 == 8'd0;
 +    end
 +
 +    // Band sums in cycle 2, restarted at position 0
 +    logic [39:0] band_sum [BANDS];
++
++    for (genvar b = 0; b < BANDS; b++) begin : gen_sum
++        logic [39:0] base;
++        logic [31:0] addend;
++        logic [32:0] low_sum;
++
++        assign base = first_bin ? 40'd0 : band_sum[b];
++        assign addend = member[b] ? p_power : 32'd0;
++        assign low_sum = add(base[31:0], addend, 1'b0);
++
++        always_ff @(posedge sum_clk or negedge rst_n) begin
++            if (!rst_n) begin
++                band_sum[b] <= 40'd0;
++            end else begin
++                band_sum[b] <= {add_carry(base[39:32], low_sum[32]), low_sum[31:0]};
++            end
++        end
++    end
++
++    // Sequence number at the last bin
 +    logic [15:0] end_seq;
 +
-+    always_ff @(posedge sum_clk or negedge rst_n) begin
++    always_ff @(posedge seq_clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            end_seq <= 16'd0;
-+            for (int b = 0; b < BANDS; b++) begin
-+                band_sum[b] <= 40'd0;
-+            end
 +        end else begin
-+            for (int b = 0; b < BANDS; b++) begin
-+                band_sum[b] <= ((p_pos == 8'd0) ? 40'd0 : band_sum[b]) + (member[b] ? 40'(p_power) : 40'd0);
-+            end
-+            if (p_pos == 8'd255) begin
-+                end_seq <= p_seq;
-+            end
++            end_seq <= p_seq;
 +        end
 +    end
 +
@@ -343,93 +481,121 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +        end
 +    end
 +
-+    // Converter in cycles 4 to 7, band select and leading one
-+    logic        converting;
-+    logic [1:0]  convert_band;
-+    logic [39:0] convert_sum;
-+    logic [5:0]  convert_lead;
-+
-+    assign converting = phase[4:2] == 3'b001;
-+    assign convert_band = result_main + phase[1:0];
-+    assign convert_sum = result_sum[convert_band];
-+
-+    always_comb begin
-+        convert_lead = '0;
-+        for (int bit_index = 1; bit_index < 40; bit_index++) begin
-+            if (convert_sum[bit_index]) begin
-+                convert_lead = 6'(bit_index);
-+            end
-+        end
-+    end
-+
-+    logic        shift_valid;
++    // Converter, one band per cycle with the main band first. The leading one is found in cycles 4 to 7 and the
++    // mantissa shifted out in cycles 5 to 8. The second step selects its sum again rather than keep a copy, and
++    // shares that multiplexer with reads of BAND_SUM_LO, which wait in these cycles.
++    logic [1:0]  find_band;
++    logic [39:0] find_sum;
++    logic [5:0]  find_lead;
++    logic [5:0]  lead;
++    logic        shifting;
 +    logic [1:0]  shift_band;
-+    logic [5:0]  shift_lead;
-+    logic [38:0] shift_bits;
-+    logic [48:0] shift_extended;
++    logic [1:0]  sum_band;
++    logic [39:0] selected_sum;
++    logic [48:0] extended;
++    logic [15:0] level;
++
++    assign find_band = result_main + phase[1:0];
++    assign find_sum = result_sum[find_band];
++    assign find_lead = leading_one(find_sum);
 +
 +    always_ff @(posedge clk) begin
-+        if (converting) begin
-+            shift_band <= convert_band;
-+            shift_lead <= convert_lead;
-+            shift_bits <= convert_sum[38:0];
++        lead <= find_lead;
++    end
++
++    assign shifting = (phase >= FIRST_SHIFT_CYCLE) && (phase <= LAST_SHIFT_CYCLE);
++    assign shift_band = find_band - 2'd1;
++    assign sum_band = shifting ? shift_band : band_index;
++    assign selected_sum = result_sum[sum_band];
++
++    // Bits [e-1:e-10] of the sum, with zeros below bit 0. The largest shift comes first, so that each later
++    // step keeps only the bits that can still reach the mantissa.
++    always_comb begin
++        extended = {selected_sum[38:0], 10'd0};
++        for (int step = 5; step >= 0; step--) begin
++            if (lead[step]) begin
++                extended = extended >> 2 ** step;
++            end
 +        end
 +    end
 +
-+    // Cycles 5 to 8: bits [e-1:e-10] of the sum, with zeros below bit 0
-+    assign shift_extended = {shift_bits, 10'd0};
++    assign level = {lead, extended[9:0]};
 +
 +    logic [15:0] result_level [BANDS];
-+    logic        check_valid;
-+    logic [1:0]  check_band;
 +
-+    always_ff @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+            shift_valid <= 1'b0;
-+            check_valid <= 1'b0;
-+            check_band <= 2'd0;
-+            for (int b = 0; b < BANDS; b++) begin
-+                result_level[b] <= 16'd0;
-+            end
-+        end else begin
-+            shift_valid <= converting;
-+            check_valid <= shift_valid;
-+            check_band <= shift_band;
-+            if (shift_valid) begin
-+                result_level[shift_band] <= {shift_lead, shift_extended[shift_lead +: 10]};
++    for (genvar b = 0; b < BANDS; b++) begin : gen_level
++        logic        level_clk;
++        logic [15:0] stored;
++
++        rtsa_clock_gate u_gate (
++            .clk         (clk),
++            .enable      (shifting && (shift_band == 2'(b))),
++            .test_enable (scan_en),
++            .gated_clk   (level_clk)
++        );
++
++        always_ff @(posedge level_clk or negedge rst_n) begin
++            if (!rst_n) begin
++                stored <= 16'd0;
++            end else begin
++                stored <= level;
 +            end
 +        end
++
++        assign result_level[b] = stored;
 +    end
 +
-+    // Cycles 6 to 9: ratio validity and limit check, against the level or, for an adjacent band, the ratio to
-+    // the main band. The main band is converted first, so its level is in place for every band.
-+    logic             main_valid;
-+    logic [15:0]      check_level;
-+    logic [15:0]      check_ratio;
-+    logic [15:0]      check_limit;
-+    logic             check_ratio_valid;
-+    logic             check_over;
-+    logic [BANDS-1:0] result_ratio_valid;
-+    logic [BANDS-1:0] result_over;
++    // Ratio to the main band, for the checks in cycles 6 to 9 and otherwise for reads of BAND_LEVEL
++    logic        checking;
++    logic [1:0]  check_band;
++    logic [1:0]  level_band;
++    logic [15:0] selected_level;
++    logic [15:0] main_level;
++    logic [16:0] difference;
++    logic [15:0] ratio;
 +
-+    assign main_valid = result_enabled[result_main] && (result_level[result_main] >= main_min);
-+    assign check_level = result_level[check_band];
-+    assign check_ratio = level_ratio(check_level, result_level[result_main]);
++    assign checking = (phase >= FIRST_CHECK_CYCLE) && (phase <= LAST_CHECK_CYCLE);
++    assign check_band = find_band - 2'd2;
++    assign level_band = checking ? check_band : band_index;
++    assign selected_level = result_level[level_band];
++    assign main_level = result_level[result_main];
++
++    assign difference = 17'(add(32'(selected_level), ~32'(main_level), 1'b1));
++    assign ratio = (difference[16] != difference[15]) ? (difference[16] ? 16'h8000 : 16'h7FFF) : difference[15:0];
++
++    // Checks against the level or, for an adjacent band, the ratio to the main band. The main band is
++    // converted first, so its level is in place for every band. One signed compare serves both kinds, with the
++    // level and an unsigned limit widened by a zero bit.
++    logic        main_valid;
++    logic        check_adjacent;
++    logic [15:0] check_limit;
++    logic [16:0] compare_value;
++    logic [16:0] compare_limit;
++    logic        check_over;
++
++    assign main_valid = result_enabled[result_main] && (main_level >= main_min);
++    assign check_adjacent = band_adjacent[check_band];
 +    assign check_limit = band_limit[check_band];
-+    assign check_ratio_valid = result_enabled[check_band] && main_valid;
-+    assign check_over = band_adjacent[check_band] ?
-+                        (check_ratio_valid && ($signed(check_ratio) > $signed(check_limit))) :
-+                        (result_enabled[check_band] && (check_level > check_limit));
++    assign compare_value = check_adjacent ? {ratio[15], ratio} : {1'b0, selected_level};
++    assign compare_limit = {check_adjacent && check_limit[15], check_limit};
++    assign check_over = ($signed(compare_value) > $signed(compare_limit)) &&
++                        result_enabled[check_band] && (main_valid || !check_adjacent);
++
++    logic             result_main_valid;
++    logic [BANDS-1:0] result_over;
++    logic [BANDS-1:0] result_ratio_valid;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
-+            result_ratio_valid <= '0;
++            result_main_valid <= 1'b0;
 +            result_over <= '0;
-+        end else if (check_valid) begin
-+            result_ratio_valid[check_band] <= check_ratio_valid;
++        end else if (checking) begin
++            result_main_valid <= main_valid;
 +            result_over[check_band] <= check_over;
 +        end
 +    end
++
++    assign result_ratio_valid = result_main_valid ? result_enabled : '0;
 +
 +    // Interrupt bits, set in cycle 20. An event wins over a clearing write in the same cycle.
 +    logic [4:0] irq_status;
@@ -460,24 +626,31 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +    logic [15:0] sum_hi_seq;
 +    logic [1:0]  sum_hi_band;
 +    logic [7:0]  sum_hi_upper;
++    logic        sum_hi_clk;
 +
-+    always_ff @(posedge clk or negedge rst_n) begin
++    rtsa_clock_gate u_sum_hi_gate (
++        .clk         (clk),
++        .enable      (chan_read && in_results && !second_word),
++        .test_enable (scan_en),
++        .gated_clk   (sum_hi_clk)
++    );
++
++    always_ff @(posedge sum_hi_clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            sum_hi_seq <= 16'd0;
 +            sum_hi_band <= 2'd0;
 +            sum_hi_upper <= 8'd0;
-+        end else if (chan_read && in_results && !second_word) begin
++        end else begin
 +            sum_hi_seq <= result_seq;
 +            sum_hi_band <= band_index;
-+            sum_hi_upper <= result_sum[band_index][39:32];
++            sum_hi_upper <= selected_sum[39:32];
 +        end
 +    end
 +
 +    // Read multiplexer, with RATIO formed from the published levels
 +    logic [15:0] read_ratio;
 +
-+    assign read_ratio = result_ratio_valid[band_index] ?
-+                        level_ratio(result_level[band_index], result_level[result_main]) : 16'd0;
++    assign read_ratio = result_ratio_valid[band_index] ? ratio : 16'd0;
 +
 +    always_comb begin
 +        chan_rdata = 32'd0;
@@ -489,9 +662,9 @@ diff -ruN base/rtl/rtsa_chanpower.sv drop/rtl/rtsa_chanpower.sv
 +            end
 +        end else if (in_results) begin
 +            if (second_word) begin
-+                chan_rdata = {read_ratio, result_level[band_index]};
++                chan_rdata = {read_ratio, selected_level};
 +            end else begin
-+                chan_rdata = result_sum[band_index][31:0];
++                chan_rdata = selected_sum[31:0];
 +            end
 +        end else begin
 +            case (chan_offset)

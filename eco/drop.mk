@@ -4,6 +4,7 @@ DROP := build/drop
 DROP_SRC := $(DROP)/src
 DROP_DESIGN := $(DROP)/design.json
 DROP_BUILD ?= $(DROP)/flow
+DROP_VARS = -D drop=$(DROP) -D drop_flow=$(DROP_BUILD) -D base_flow=$(BUILD)
 DROP_TREES := rtl tb tests model design.json constraints doc
 DROP_PATCHES := eco/drop-rtl.patch $(wildcard eco/drop-bench.patch)
 
@@ -42,15 +43,20 @@ $(DROP_DESIGN): $(DROP)/stamps/src.digest
 drop-synth: $(DROP_DESIGN)
 	$(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) synth
 
+# Sign-off reads the copy and the layouts named here, so that another DROP folder is judged as itself.
 # DROP_CORES, when set, caps the cores that sign-off takes
 drop-function: $(DROP_DESIGN)
-	signoff run signoff/desman_rtsa-drop.toml --only lock,design,bench,coverage,mutants --out $(DROP)/function \
+	signoff run signoff/desman_rtsa-drop.toml $(DROP_VARS) --only lock,design,bench,coverage,mutants --out $(DROP)/function \
 	  $(if $(DROP_CORES),-j $(DROP_CORES))
 
 # Layout of the drop. Synthesis and every stage after the floorplan are the base's own; the floorplan takes the
 # outline, rows, pins and macro places from the base's final database, and the grid script builds the same grid.
+# The drop's first global route (on eco-base2's floorplan) overflowed by one track in seven gcells of the channel
+# between persistence banks 6 and 7, on Metal3 and Metal5, so the drop takes a little less off those two layers.
+DROP_ROUTE_ADJUSTMENT ?= 0.5 0.35 0.15 0.1
 DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) \
-  FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb
+  FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb \
+  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)"
 
 .PHONY: drop-flow drop-compare drop-signoff
 
@@ -72,7 +78,7 @@ drop-signoff: drop-flow
 	  else status=FAIL; failed=$$((failed + 1)); fi; \
 	  printf 'drop %-16s %-4s | %s\n' $$name $$status "$$(tail -n 1 $(DROP)/logs/$$name.log)"; }; failed=0; \
 	step compare $(MAKE) --no-print-directory drop-compare; \
-	step signoff signoff run signoff/desman_rtsa-drop.toml -j 8 --out $(DROP_SIGNOFF_OUT); \
+	step signoff signoff run signoff/desman_rtsa-drop.toml $(DROP_VARS) -j 8 --out $(DROP_SIGNOFF_OUT); \
 	step scan_shift python3 scripts/scan_shift.py $(DROP_BUILD)/6_final.odb $(DROP_BUILD)/scan_chains.json \
 	  --build $(DROP_SIMS)/scan_shift; \
 	step xcheck python3 scripts/xcheck.py $(DROP_BUILD)/6_final.odb --build $(DROP_SIMS)/xcheck; \

@@ -1,17 +1,20 @@
 include = ["signoff/desman_rtsa.limits.toml", "signoff/desman_rtsa.power.toml"]
 name = "desman_rtsa-$variant"
-design = "build/drop/design.json"
+design = "$drop/design.json"
 
 [vars]
 variant = "drop"
+drop = "build/drop"
+drop_flow = "build/drop/flow"
+base_flow = "build/flow"
 
 [files]
-synth = "build/drop/flow/synth.v"
-odb = "build/drop/flow/6_final.odb"
-gds = "build/drop/flow/6_final.gds"
+synth = "$drop_flow/synth.v"
+odb = "$drop_flow/6_final.odb"
+gds = "$drop_flow/6_final.gds"
 
 [frozen]
-start = "build/flow/6_final.odb"
+start = "$base_flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the drop revision is built in the outline, pin set and pin order signed off for the base; the channel-power unit adds no port"
 
@@ -69,3 +72,8 @@ reason = "address, write data and direction are held in hclk while the request c
 scheme = "qualified"
 from = ["u_bridge.read_hold_reg", "u_bridge.error_hold_reg"]
 reason = "read data and response are held in clk_core while the acknowledge crosses; the slave samples them only after its acknowledge synchronizer has risen"
+
+[[coverage.exclude]]
+module = "rtsa_chanpower"
+text = ["difference[16] ? 16'h8000 : 16'h7FFF"]
+reason = "the ratio's clamp cannot be reached: the transform scales each frame by 1/256, so a band sum is at most 2,148,705,256 and a level at most 31,744, and the difference of two levels never leaves 16 bits (specification, channel power, Ratio; design review DR19)"
