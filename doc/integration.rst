@@ -8,29 +8,29 @@ interface, and the floorplan and clock trees in Desman-RTSA floorplan and clocki
 
 Every figure below is read from the routed final database of a revision by ``make views`` (the figures and views
 reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. The base revision's figures come from run
-eco-t12-count. The drop revision is not yet built, so its column says so in every table. It adds no port, and its
+eco-base3. The drop revision is not yet built, so its column says so in every table. It adds no port, and its
 figures will be filled in from its own views.
 
 Outline and pins
 ----------------
 
 ================================  ========================  ================
-item                              base (eco-t12-count)      drop
+item                              base (eco-base3)          drop
 ================================  ========================  ================
-die                               2,231.04 x 1,417.50 um    not yet built
-core, inside the die              2,190.72 x 1,372.14 um    not yet built
+die                               2,252.16 x 1,428.84 um    not yet built
+core, inside the die              2,211.84 x 1,383.48 um    not yet built
 margin left and right             20.16 um                  not yet built
 margin bottom and top             22.68 um                  not yet built
 ================================  ========================  ================
 
 Every signal pin sits on the die edge, 0.2 um wide and 0.72 um deep, on Metal2 on the north and south edges and on
 Metal3 on the west and east edges. Positions are measured along the edge from the die's lower left corner (x on the
-north and south edges, y on the west and east edges), run eco-t12-count.
+north and south edges, y on the west and east edges), run eco-base3.
 
 ==============  ====  ====  =====  ======  ======================  ================
 pins            dir   bits  edge   layer   position (um)           drop
 ==============  ====  ====  =====  ======  ======================  ================
-clk_core        in    1     west   Metal3  1,274.70                not yet built
+clk_core        in    1     west   Metal3  1,287.30                not yet built
 rst_core_n      in    1     west   Metal3  879.90                  not yet built
 s_iq_tvalid     in    1     west   Metal3  877.80                  not yet built
 s_iq_tready     out   1     west   Metal3  875.70                  not yet built
@@ -40,26 +40,26 @@ m_spec_tready   in    1     east   Metal3  932.40                  not yet built
 m_spec_tdata    out   32    east   Metal3  898.80 to 972.30        not yet built
 m_spec_tlast    out   1     east   Metal3  915.60                  not yet built
 trigger         out   1     east   Metal3  957.60                  not yet built
-hclk            in    1     north  Metal2  1,061.76                not yet built
-hresetn         in    1     north  Metal2  1,030.56                not yet built
-ahb_hsel        in    1     north  Metal2  1,198.56                not yet built
-ahb_haddr       in    16    north  Metal2  1,016.16 to 1,224.96    not yet built
-ahb_htrans      in    2     north  Metal2  1,203.36 (bit 1),       not yet built
-                                           1,767.36 (bit 0)
-ahb_hwrite      in    1     north  Metal2  1,148.16                not yet built
-ahb_hsize       in    3     north  Metal2  1,083.36 to 1,200.96    not yet built
-ahb_hburst      in    3     north  Metal2  1,779.36 to 1,784.16    not yet built
-ahb_hprot       in    4     north  Metal2  1,769.76 to 1,776.96    not yet built
-ahb_hwdata      in    32    north  Metal2  1,006.56 to 1,220.16    not yet built
-ahb_hready      in    1     north  Metal2  1,040.16                not yet built
-ahb_hreadyout   out   1     north  Metal2  1,080.96                not yet built
-ahb_hresp       out   1     north  Metal2  1,071.36                not yet built
-ahb_hrdata      out   32    north  Metal2  1,008.96 to 1,191.36    not yet built
-irq             out   1     north  Metal2  1,222.56                not yet built
+hclk            in    1     north  Metal2  1,203.36                not yet built
+hresetn         in    1     north  Metal2  1,234.56                not yet built
+ahb_hsel        in    1     north  Metal2  1,049.76                not yet built
+ahb_haddr       in    16    north  Metal2  1,016.16 to 1,145.76    not yet built
+ahb_htrans      in    2     north  Metal2  1,090.56 (bit 1),       not yet built
+                                           1,786.56 (bit 0)
+ahb_hwrite      in    1     north  Metal2  1,210.56                not yet built
+ahb_hsize       in    3     north  Metal2  1,092.96 to 1,208.16    not yet built
+ahb_hburst      in    3     north  Metal2  1,798.56 to 1,803.36    not yet built
+ahb_hprot       in    4     north  Metal2  1,788.96 to 1,796.16    not yet built
+ahb_hwdata      in    32    north  Metal2  1,028.16 to 1,232.16    not yet built
+ahb_hready      in    1     north  Metal2  1,160.16                not yet built
+ahb_hreadyout   out   1     north  Metal2  1,176.96                not yet built
+ahb_hresp       out   1     north  Metal2  1,205.76                not yet built
+ahb_hrdata      out   32    north  Metal2  1,023.36 to 1,200.96    not yet built
+irq             out   1     north  Metal2  1,071.36                not yet built
 scan_in         in    8     south  Metal2  447.36 to 464.16        not yet built
-scan_en         in    1     south  Metal2  711.36                  not yet built
-test_mode       in    1     south  Metal2  713.76                  not yet built
-scan_out        out   8     south  Metal2  716.16 to 732.96        not yet built
+scan_en         in    1     south  Metal2  732.96                  not yet built
+test_mode       in    1     south  Metal2  735.36                  not yet built
+scan_out        out   8     south  Metal2  737.76 to 754.56        not yet built
 ==============  ====  ====  =====  ======  ======================  ================
 
 The inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) lie apart from the
@@ -74,26 +74,26 @@ them is inside the block. In scan shift both clock ports run at 20 MHz (50 ns) f
 Each clock has a built tree inside the block, so the chip sees a long clock latency from the clock pin to the
 registers. The chip must balance the registers that talk to the block's ports to the mean of this latency. The
 table gives the mean arrival at the block's registers after the clock pin, with no driver in front of the pin, and
-the means of the early and late arrivals under the 5% derates (hand-off constraints, run eco-t12-count):
+the means of the early and late arrivals under the 5% derates (hand-off constraints, run eco-base3):
 
 ========  ========  =====  =====  =====  =========================  ================
 clock     corner    mean   early  late   model tree path min / max  drop
 ========  ========  =====  =====  =====  =========================  ================
-clk_core  slow      2.890  2.722  3.059  2.284 / 3.672              not yet built
-clk_core  typical   1.822  1.713  1.931  1.445 / 2.345              not yet built
-clk_core  fast      1.231  1.155  1.307  0.959 / 1.585              not yet built
-hclk      slow      0.506  0.475  0.537  0.502 / 0.547              not yet built
-hclk      typical   0.320  0.299  0.340  0.321 / 0.350              not yet built
-hclk      fast      0.218  0.203  0.232  0.215 / 0.237              not yet built
+clk_core  slow      2.390  2.252  2.529  1.675 / 2.878              not yet built
+clk_core  typical   1.505  1.414  1.595  1.057 / 1.857              not yet built
+clk_core  fast      1.008  0.945  1.070  0.707 / 1.287              not yet built
+hclk      slow      0.479  0.449  0.508  0.486 / 0.511              not yet built
+hclk      typical   0.302  0.283  0.321  0.311 / 0.327              not yet built
+hclk      fast      0.206  0.193  0.220  0.210 / 0.221              not yet built
 ========  ========  =====  =====  =====  =========================  ================
 
 All figures are in ns and are the same in both modes. The Liberty models also carry the clock tree path of their
 earliest and latest register (the last column), which is not the point to balance to. A clock tree tool that takes
 a macro's insertion delay from these arcs must be given the mean instead.
 
-The block was closed with ``sg13g2_buf_4`` driving every input, the clock ports included. That driver adds about
-0.24 ns in front of the ``clk_core`` tree at the slow corner (sign-off run of eco-t12-count: 3.132 ns mean arrival).
-The hand-off figures leave it out, because the chip drives the pins with its own cells.
+The block was closed with ``sg13g2_buf_4`` driving every input, the clock ports included. That driver added about
+0.24 ns in front of the ``clk_core`` tree at the slow corner of eco-t12-count (3.132 ns mean arrival in its sign-off
+run). The hand-off figures leave it out, because the chip drives the pins with its own cells.
 
 Resets
 ------
@@ -134,37 +134,34 @@ In operation ``rst_core_n`` and ``scan_in`` carry no budget. Both are bounded to
 The hand-off constraints write each budget against the block's clock port, moved by the latency above. A maximum
 input delay is the budget plus the late latency, and a maximum output delay is the budget less it. The minimum
 delays use the early latency. For example, at the slow corner ``s_iq_tdata`` gets an input delay of
-3.2 + 3.059 = 6.259 ns (maximum) and 0 + 2.722 = 2.722 ns (minimum) against ``clk_core``, and ``trigger`` an output
-delay of 3.9 - 3.059 = 0.841 ns (maximum) and -2.722 ns (minimum). A chip whose interface registers are off the
+3.2 + 2.529 = 5.729 ns (maximum) and 0 + 2.252 = 2.252 ns (minimum) against ``clk_core``, and ``trigger`` an output
+delay of 3.9 - 2.529 = 1.371 ns (maximum) and -2.252 ns (minimum). A chip whose interface registers are off the
 balance point loses the difference from the budget.
 
-With the hand-off constraints the block's own timing at the pins is, in ns (run eco-t12-count):
+With the hand-off constraints the block's own timing at the pins is, in ns (run eco-base3):
 
 ======  ========  =============  ===========  ================
 mode    corner    setup slack    hold slack   drop
 ======  ========  =============  ===========  ================
-func    slow      -0.009         +0.103       not yet built
-func    typical   +1.405         +0.077       not yet built
-func    fast      +2.075         +0.035       not yet built
-shift   slow      +23.130        +0.016       not yet built
-shift   typical   +23.273        +0.005       not yet built
-shift   fast      +23.347        +0.001       not yet built
+func    slow      +0.280         +0.132       not yet built
+func    typical   +1.574         +0.103       not yet built
+func    fast      +2.186         +0.014       not yet built
+shift   slow      +23.076        +0.132       not yet built
+shift   typical   +23.243        +0.070       not yet built
+shift   fast      +23.329        +0.014       not yet built
 ======  ========  =============  ===========  ================
-
-The func setup miss is one internal endpoint (``u_capture.gate_open_reg``, 9 ps at the slow corner on the views'
-extraction), which sign-off's extraction clears (+0.179 ns worst setup slack in the sign-off run of eco-t12-count).
 
 Test
 ----
 
 Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, which hold all 7,090 flip-flops of the block
-(run eco-t12-count):
+(run eco-base3):
 
 =======  =======  ========  ======  ===========================  ================
 chain    flops    clk_core  hclk    lockup latch                 drop
 =======  =======  ========  ======  ===========================  ================
-0, 2, 4  886      886       0                                    not yet built
-1, 3     887      887       0                                    not yet built
+0, 3     887      887       0                                    not yet built
+1, 2, 4  886      886       0                                    not yet built
 5        886      776       110     after the 110th flop         not yet built
 6, 7     886      886       0                                    not yet built
 =======  =======  ========  ======  ===========================  ================
@@ -175,20 +172,20 @@ Chain 5 starts with every ``hclk`` flop and passes into ``clk_core`` through ``s
 synchronizer, so that the tester drives the core reset straight from ``rst_core_n``. In operation both must be held
 low. The shift constraints leave hold from ``hclk`` into ``clk_core`` untimed, because the lockup latch holds its
 bit while ``hclk`` is high, for half a shift cycle (25 ns). The chip's skew between the two clock pins in shift must
-stay well inside that, less the block's own difference between the two trees (2.384 ns at the slow corner).
+stay well inside that, less the block's own difference between the two trees (1.911 ns at the slow corner).
 
 Power
 -----
 
 The standard cells take their supply from Metal1 followpins. Vertical TopMetal1 straps cross the whole block from
 the bottom edge to the top edge and are its supply pins. Each SRAM gets horizontal Metal5 straps over its own supply
-pins, which meet the TopMetal1 straps above. TopMetal2 is left entirely to the chip (run eco-t12-count):
+pins, which meet the TopMetal1 straps above. TopMetal2 is left entirely to the chip (run eco-base3):
 
 =====  ======  ======  =======  ==============================  ================
 net    straps  width   pitch    first strap from the left edge  drop
 =====  ======  ======  =======  ==============================  ================
 VDD    29      2.2 um  75.6 um  70.46 um                        not yet built
-VSS    29      2.2 um  75.6 um  32.66 um                        not yet built
+VSS    30      2.2 um  75.6 um  32.66 um                        not yet built
 =====  ======  ======  =======  ==============================  ================
 
 The chip feeds the block from horizontal TopMetal2 straps, with a via wherever a strap crosses a TopMetal1 strap of
@@ -219,9 +216,9 @@ example ``make views VIEWS=build/views_h``). Without ``REVISION`` it builds the 
 ``build/drop/flow/6_final.odb`` exists. ``make views REVISION=drop`` builds the drop alone. ``VIEW_BUILD_drop``
 moves its build folder and ``VIEW_RUN_drop`` names its run, as ``VIEW_BUILD_base`` and ``VIEW_RUN_base`` do for the
 base. The views follow the database's date and the content of their scripts, and never start the flow. On
-eco-t12-count the whole build took 12.4 minutes on a shared machine: 6.2 for the hand-off constraints (six sessions
-of 54 to 73 s), 2.9 for the Liberty models (27 to 32 s each), 2.0 for the check, 42 s for the extraction and 34 s
-for the LEF, the netlist and the figures.
+eco-base3 the whole build took 12.9 minutes on a shared machine: 6.5 for the hand-off constraints (six sessions of
+58 to 76 s), 3.2 for the Liberty models (27 to 37 s each), 1.9 for the check, 43 s for the extraction and 37 s for
+the LEF, the netlist and the figures.
 
 ======================================  =======================================================================
 file                                    contents
@@ -250,13 +247,13 @@ netlist with the kit's libraries, reads the SPEF and the hand-off constraints of
 Liberty model in a session of its own. The check then compares, port by port, the model's setup, hold and
 clock-to-output with the block's own timing under the model's conditions (no derates, no uncertainty, every port at
 0 ns against its clock), within 10 ps. It also compares the port slack under the hand-off constraints with the slack
-under the block's own constraints, within 10 ps. On eco-t12-count (base) every view passed:
+under the block's own constraints, within 10 ps. On eco-base3 (base) every view passed:
 
 =====  =======  ====  ===========  ===========  ================  ================
 mode   corner   arcs  model error  port slacks  constraint error  drop
 =====  =======  ====  ===========  ===========  ================  ================
-func   each     251   0.6 ps       355          2.8 ps            not yet built
-shift  each     275   0.6 ps       380          2.8 ps            not yet built
+func   each     251   1.0 ps       355          1.6 ps            not yet built
+shift  each     275   1.1 ps       380          1.6 ps            not yet built
 =====  =======  ====  ===========  ===========  ================  ================
 
 The check must fail on a bad view. ``make views-faults`` runs it on a copy of the views with the func fast Liberty
@@ -274,7 +271,7 @@ Weaknesses of the views
 
 * The Liberty models carry no derates and no clock uncertainty. The chip applies its own.
 * With ideal clocks, OpenSTA moves the model's arcs by its clock tree paths (earliest and latest register), which
-  are up to 0.78 ns off the mean at the slow corner. The models are right with propagated clocks, as after the
+  are up to 0.72 ns off the mean at the slow corner. The models are right with propagated clocks, as after the
   chip's tree is built.
 * In func the model times ``scan_out``, which the block's constraints leave untimed, and gives ``rst_core_n`` and
   ``scan_in`` setup arcs against ``clk_core`` where the block only bounds them to 7.0 ns. These arcs are not compared

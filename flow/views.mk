@@ -7,7 +7,7 @@ VIEW_LOG := $(VIEWS)/logs
 # Without REVISION the views are built for the base, and for the drop once its database exists.
 VIEW_BUILD_base ?= $(BUILD)
 VIEW_BUILD_drop ?= build/drop/flow
-VIEW_RUN_base ?= eco-t12-count
+VIEW_RUN_base ?= eco-base3
 VIEW_RUN_drop ?= drop
 REVISION ?= base $(if $(wildcard $(VIEW_BUILD_drop)/6_final.odb),drop)
 

@@ -41,3 +41,13 @@ run did not reach that stage.
    30, grt-base2, global routing, +0.030, 0.000, +0.072, 0, -, "891,988", Detours round the SRAM stacks
    31, route-base2, detailed routing, +0.027, 0.000, +0.022, 0, 0, -, Detours round the SRAM stacks
    32, eco-base2, GDS and sign-off, +0.224, 0.000, +0.024, 0, 0, "897,312", Closure of the base
+   33, place-base3, global placement, -0.069, -0.101, -, -, -, "806,171", Base sign-off run base3
+   34, cts-base3, clock tree, +0.106, 0.000, +0.079, -, -, "936,118", Base sign-off run base3
+   35, grt-base3, global routing, -0.017, -0.028, +0.078, 0, -, "941,289", Base sign-off run base3
+   36, route-base3, detailed routing, +0.115, 0.000, -0.053, 0, 0, "941,414", Base sign-off run base3
+   37, eco-base3, GDS and sign-off, +0.219, 0.000, +0.013, 0, 0, "947,068", Base sign-off run base3
+   38, eco-trial3, ECO on a copy of eco-base1 (sign-off timing only), -, -, -, -, 0, -, Base sign-off run base3
+   39, grt-drop1, global routing (overflow), -, -, -, 10, -, -, Drop layout previews
+   40, route-drop1, detailed routing, -0.784, -0.784, +0.020, 0, 0, "1,055,467", Drop layout previews
+   41, final-drop1, final repair (stopped in the ECO), -0.024, -0.024, -0.354, 0, 0, "1,061,449", Drop layout previews
+   42, grt-drop2, global routing, -0.146, -0.585, +0.080, 0, -, "1,028,289", Drop layout previews
