@@ -8,61 +8,64 @@ and memories over AHB-Lite. The block is one flat hardened level, `desman_rtsa`,
 
 ![layout](runs/layout.png)
 
-The routed base revision in the frozen outline (run eco-base1): the 16 macros with their Metal5 straps, the main
+The routed base revision in the frozen outline (run eco-base3): the 16 macros with their Metal5 straps, the main
 region in the north, the capture buffers in the south-west, and the persistence banks and FFT delays in the
 south-east.
 
 ## Status
 
-The RTL is frozen, and the outline is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48 um, die
-2,252.16 x 1,428.84 um, 3,217,976 um2). The base revision is **not signed off**. Its latest whole run, eco-base1
-(commit f845a11, built by `make signoff` from an empty build folder), ended `SIGNOFF FAIL`: 27 checks passed,
-among them slack in both modes at all three corners, port skew, DRC, LVS, IR drop, equivalence and mutants. Open
-are the clock-pin slew at the typical corner (13 pins, worst 209.77 ps against 150 ps), the slew at one SRAM input
-(0.6759 ns against 0.5952 ns), and the check of the recorded figures, whose reference run was eco-t12-count. The
-causes lie in the final ECO, and its fixes are in `flow/eco_final.tcl` and `flow/cts.tcl` but not yet in a whole
-run (record "Closure of the base in the frozen outline"). A second run, eco-base2 (commit 8ff9c1b), with the
-global-route capacitance fitted to extraction, routed within 3 ps of its global-route timing and ended the same
-way (setup +0.394 ns, hold +0.045 ns, the same three checks open). `signoff/pending` lists every open item.
+The RTL is frozen, and the outline is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48 um, die 2,252.16 x
+1,428.84 um, 3,217,976 um2). The base revision is **signed off**: sign-off of its whole run eco-base3 at commit
+6523848 ends `SIGNOFF PASS desman_rtsa-base`, and the project's own scripts pass on it (record "Base sign-off run
+base3"). eco-base3 was built by `make signoff` from an empty build folder (started at commit b088c6e, with the ECO
+of b10c884 in its final stage; both commits give the flow the same inputs up to routing, and b10c884 the final
+stage's). That run's own sign-off ended `SIGNOFF FAIL` with 27 checks passed, only because three rows of
+`signoff/pending` no longer had anything under them; 6523848 removed them and committed the recorded figures, and
+the second sign-off of the same layout passed. Setup +0.303 ns and hold +0.039 ns (worst over the corners and both
+modes), clock-pin slew 68.65 ps, port skew 0.293 ns, utilization 52.0%. A whole `make signoff` from an empty
+build folder has not been repeated at a later commit; later commits change no input of the base's flow.
 
 The drop revision (channel power over four bin bands) is specified, reviewed, modelled and written as patches in
-`eco/`; its function checks pass on the patched copy, and `make drop-flow` builds it in the base's floorplan. Its
-layout has not been built yet, and its first synthesis is about twice the planned size of the new unit.
+`eco/`. Its function checks pass on the patched copy (bench 16 of 16, coverage 100% of lines and branches with the
+unreachable ratio clamp excluded, mutants 28 of 30 and 19 of 20). Its channel-power unit was rebuilt for size
+(5,644 to 4,040 cells) and is still above the plan. Two layout previews in eco-base2's floorplan reached detailed
+and global routing (record "Drop layout previews"), but the drop's own run from the signed-off base, its sign-off
+and its views have not been made, so the drop is **not signed off**.
 
 Figures name the run in `runs/` that gave them.
 
 ## Targets and results
 
-| target | required | base (eco-base1, commit f845a11) | drop |
+| target | required | base (eco-base3, commit b10c884) | drop |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.364 ns (sign-off; func slow, typical, fast +0.364, +1.612, +2.225 ns; shift +23.07 ns) | not built |
-| hold | >= 0 with 50 ps uncertainty | +0.036 ns at the fast corner (func and shift; slow +0.147, typical +0.102 ns) | not built |
-| port registers | within 500 ps of the mean clock arrival | 0.278 ns at the slow corner, 0 of 107 over (0.405 ns worst over the corners) | not built |
-| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.547 ns, skew 0.835 ns; slew 209.77 ps, 13 pins over (open) | not built |
-| slew, capacitance, fanout | Liberty and SDC limits | one SRAM input at 0.6759 ns against 0.5952 ns (open) | not built |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.303 ns (sign-off; func slow, typical, fast +0.303, +1.609, +2.233 ns; shift +23.07 ns) | -0.146 ns at global route (preview drop2, flow timing) |
+| hold | >= 0 with 50 ps uncertainty | +0.039 ns at the fast corner (func and shift; slow +0.179, typical +0.133 ns func, +0.105 ns shift) | not built |
+| port registers | within 500 ps of the mean clock arrival | 0.293 ns at the slow corner, 0 of 107 over (0.439 ns over the 1,749 port registers of shift, against 1.5 ns) | not built |
+| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 68.65 ps, 0 of 7,091 pins over | not built |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over (sign-off, both modes, three corners) | not built |
 | scan shift | 20 MHz, eight chains | eight chains of 886 to 887 flops, shift simulation passes | not built |
-| FFT output to trigger pin | at most 7 cycles | 6 cycles (bench assertion, netlist simulation) | 6 cycles (netlist of the first drop synthesis) |
+| FFT output to trigger pin | at most 7 cycles | 6 cycles (trigger latency simulation of the final netlist, eco-base3) | 6 cycles (bench of the patched copy) |
 | throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | 256 (bench of the patched copy) |
-| static IR drop | 3% per rail | 0.131% with chip straps every 100 um as sources | not built |
-| utilization | 52% (base) and near 56% (drop) in the frozen outline | 49.2% (outline frozen for the netlist of eco-t12-count, 51.9%) | not built |
-| size | corrected planned size about 41,700 cells (base), about 44,000 (drop) | 41,671 cells synthesized flat | 46,521 cells synthesized flat (first synthesis) |
+| static IR drop | 3% per rail | 0.146% (VSS), 0.117% (VDD) with chip straps every 100 um as sources | not built |
+| utilization | 52% (base) and near 56% (drop) in the frozen outline | 52.0% (layout figures, eco-base3) | 56.4% at global route (preview drop2) |
+| size | corrected planned size about 41,700 cells (base), about 44,000 (drop) | 41,671 cells synthesized flat | 45,201 cells synthesized flat (open, `drop_size`) |
 | die area | at most 3,218,000 um2 | 3,217,976 um2 | same outline |
-| routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | not built |
-| DRC, LVS | clean | clean (SRAMs as black boxes) | not built |
-| power | reported | 33.2 mW on the workload | not built |
-| bench coverage | 90% lines and branches | 100% and 100% | 99.92% and 99.67% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (sign-off run of eco-base1, seed 0) | 28 of 30, 20 of 20 |
+| routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | overflow 0 at global route (drop2) |
+| DRC, LVS | clean | clean, 862 rules (SRAMs as black boxes in LVS) | not built |
+| power | reported | 40.3 mW on the workload | not built |
+| bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% (4 points of the ratio clamp excluded) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed in the record "Surviving mutants") | 28 of 30, 19 of 20 |
 
 ## Own checks
 
-Four scripts of our own run beside sign-off in `make sims` and `make signoff`. The simulations take a netlist or
-an OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault` option plants a bad input, and
-the check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-sdc, are in
-the run record "Own checks on the clock-tree database" in `runs/`. On the final database eco-base1 three pass
-(scan shift through 8 chains of 886 to 887 flops, no unknown control output after reset, trigger latency 6
-cycles), and the layout figures fail on utilization (49.2% against 52% +-2, listed in `signoff/pending`).
-`scripts/compare_floorplans.tcl` compares the outline, rows, pins and macros of two databases (the base and the
-drop), and is seen to fail on a macro moved by one site and a pin moved by one track.
+Four scripts of our own run beside sign-off in `make sims` and `make signoff`. The simulations take a netlist or an
+OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault` option plants a bad input, and the
+check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-sdc, are in the run
+record "Own checks on the clock-tree database" in `runs/`. On the final database eco-base3 all four pass: scan shift
+through 8 chains of 886 to 887 flops, no unknown control output after reset, trigger latency 6 cycles, and the
+layout figures (utilization 52.0%, inside 52% +-2). `scripts/compare_floorplans.tcl` compares the outline, rows,
+pins and macros of two databases (the base and the drop), and is seen to fail on a macro moved by one site and a pin
+moved by one track.
 
 | script | checks | seen to fail with |
 |---|---|---|
@@ -114,5 +117,5 @@ from the one whose inputs changed.
 
 The flow's last stage, after detailed routing, repairs on extracted parasitics and reroutes the nets it touched
 (`flow/final.tcl`), and then runs an ECO on the extracted final database (`flow/eco_final.tcl`) for the SRAM pins,
-slow clock nets and the port registers' clocks. From an empty build folder the base takes about three hours to
+slow clock nets and the port registers' clocks. From an empty build folder the base takes three to four hours to
 GDS on this machine (stage times in the run records), and a whole sign-off run about an hour.
