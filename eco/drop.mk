@@ -58,7 +58,7 @@ DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUIL
   FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb \
   ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)"
 
-.PHONY: drop-flow drop-compare drop-signoff
+.PHONY: drop-flow drop-compare drop-checks drop-signoff
 
 drop-flow: $(DROP_DESIGN) $(BUILD)/6_final.odb
 	$(DROP_FLOW) synth final
@@ -69,6 +69,18 @@ drop-compare: drop-flow
 	env FLOORPLAN_A=$(BUILD)/6_final.odb FLOORPLAN_B=$(DROP_BUILD)/6_final.odb \
 	  REPORT=$(DROP)/reports/compare_floorplans.txt $(OPENROAD) scripts/compare_floorplans.tcl
 
+# The floorplan checks and the density map by region and bin on the drop's placed design, against the drop's
+# planned utilization (design review DR4, repeated with the drop netlist). They read the placed database of a
+# finished flow and start no stage of it, since the flow's floorplan stage counts UTILIZATION among its inputs.
+DROP_UTILIZATION := 56
+drop-checks:
+	@test -f $(DROP_BUILD)/3_place.odb || { echo "drop-checks: no placed drop database $(DROP_BUILD)/3_place.odb"; exit 1; }
+	@mkdir -p $(DROP_BUILD)/logs $(DROP_BUILD)/reports
+	status=0; env BUILD_DIR=$(DROP_BUILD) UTILIZATION=$(DROP_UTILIZATION) \
+	  $(OPENROAD) -log $(DROP_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl > /dev/null || status=$$?; \
+	  python3 flow/density_map.py $(DROP_BUILD)/reports/density.csv --out $(DROP_BUILD)/reports/density.png; \
+	  sed -n '1,20p' $(DROP_BUILD)/reports/check_floorplan.txt; exit $$status
+
 # The drop's whole sign-off run and the project's own scripts on its final layout
 DROP_SIGNOFF_OUT := build/signoff/desman_rtsa-drop
 DROP_SIMS := $(DROP)/sims
@@ -78,6 +90,7 @@ drop-signoff: drop-flow
 	  else status=FAIL; failed=$$((failed + 1)); fi; \
 	  printf 'drop %-16s %-4s | %s\n' $$name $$status "$$(tail -n 1 $(DROP)/logs/$$name.log)"; }; failed=0; \
 	step compare $(MAKE) --no-print-directory drop-compare; \
+	step floorplan $(MAKE) --no-print-directory drop-checks; \
 	step signoff signoff run signoff/desman_rtsa-drop.toml $(DROP_VARS) -j 8 --out $(DROP_SIGNOFF_OUT); \
 	step scan_shift python3 scripts/scan_shift.py $(DROP_BUILD)/6_final.odb $(DROP_BUILD)/scan_chains.json \
 	  --build $(DROP_SIMS)/scan_shift; \
@@ -85,6 +98,6 @@ drop-signoff: drop-flow
 	step trigger_latency python3 scripts/trigger_latency.py $(DROP_BUILD)/6_final.odb \
 	  --build $(DROP_SIMS)/trigger_latency; \
 	step layout_figures env BUILD_DIR=$(DROP_BUILD) FIGURES_ODB=$(DROP_BUILD)/6_final.odb \
-	  FIGURES_SPEF=$(DROP_BUILD)/6_final UTILIZATION=56 FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
+	  FIGURES_SPEF=$(DROP_BUILD)/6_final UTILIZATION=$(DROP_UTILIZATION) FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
 	  $(OPENROAD) scripts/layout_figures.tcl; \
 	test $$failed -eq 0
