@@ -36,7 +36,8 @@ by their ``+test=`` argument.
      - The first floorplan packed 60% of the logic into a spine at 79% to 98% local density while the rest sat near 41%.
      - high
      - One open main region above the macro blocks (about 55% base, 61% with the extension).
-     - flow ``make place``: region utilization and density map
+     - flow ``make place``: region utilization and density map; ``make drop-checks`` repeats both on the drop's placed
+       design (run drop3: main region 56.8%, peak bin 72.8% against the 72% bar, open as ``drop_density``)
    * - DR5
      - The skid FIFO never drains at full load, so a stall shifted every later beat against the fixed trigger latency.
      - medium

@@ -191,8 +191,8 @@ VSS    30      2.2 um  75.6 um  32.66 um                        not yet built
 The chip feeds the block from horizontal TopMetal2 straps, with a via wherever a strap crosses a TopMetal1 strap of
 its net. The block's static IR-drop analysis assumes one VDD and one VSS strap every 100 um, the first VDD strap
 25 um above the block's lower edge and each VSS strap 50 um above a VDD strap, so the chip's grid over the block must
-be at least that dense. With ideal supplies at those crossings (406 for each net), the sign-off run of eco-t12-count
-gave a static drop of 1.63 mV (0.136%) on VDD and 1.14 mV (0.095%) on VSS. These figures are estimates. The power
+be at least that dense. With ideal supplies at those crossings (406 for each net), the sign-off run of eco-base3
+gave a static drop of 1.40 mV (0.117%) on VDD and 1.75 mV (0.146%) on VSS. These figures are estimates. The power
 behind them comes from a workload simulation at the typical corner only, and the SRAMs are represented by their
 Liberty power and their abstract views, without their inner grid. The chip's own drop comes on top and must fit the
 chip's budget.
@@ -257,14 +257,16 @@ shift  each     275   1.1 ps       380          1.6 ps            not yet built
 =====  =======  ====  ===========  ===========  ================  ================
 
 The check must fail on a bad view. ``make views-faults`` runs it on a copy of the views with the func fast Liberty
-cut in half, and on one without the typical SPEF, and requires a FAIL with that view's finding each time. On
-eco-t12-count both were caught::
+cut in half, and on one without the typical SPEF, and requires a FAIL with that view's finding each time. On the
+base's views of eco-base3 both were caught::
 
     FAIL liberty func fast: the file ends inside a group or carries text after the library
-    FAIL timing func fast model: sta stopped with exit code 1: Error: 1866 ... desman_rtsa_func_fast.lib line 2246,
-      unterminated string constant
+    FAIL timing func fast model: sta stopped with exit code 1: Error: 164 ... desman_rtsa_func_fast.lib line 2246,
+      syntax error
+    FAIL timing func fast: no comparison of the model with the block
     FAIL spef typical: .../missing_spef_views/desman_rtsa_typical.spef is missing or empty
     FAIL timing func typical: no comparison of the model with the block
+    FAIL timing shift typical: no comparison of the model with the block
 
 Weaknesses of the views
 -----------------------
