@@ -8,7 +8,7 @@ VIEW_LOG := $(VIEWS)/logs
 VIEW_BUILD_base ?= $(BUILD)
 VIEW_BUILD_drop ?= build/drop/flow
 VIEW_RUN_base ?= eco-base3
-VIEW_RUN_drop ?= drop
+VIEW_RUN_drop ?= drop3
 REVISION ?= base $(if $(wildcard $(VIEW_BUILD_drop)/6_final.odb),drop)
 
 VIEW_MODES := func shift
