@@ -6,7 +6,9 @@ DROP_DESIGN := $(DROP)/design.json
 DROP_BUILD ?= $(DROP)/flow
 DROP_VARS = -D drop=$(DROP) -D drop_flow=$(DROP_BUILD) -D base_flow=$(BUILD)
 DROP_TREES := rtl tb tests model design.json constraints doc
-DROP_PATCHES := eco/drop-rtl.patch $(wildcard eco/drop-bench.patch)
+DROP_PATCHES := eco/drop-rtl.patch $(wildcard eco/drop-bench.patch) eco/drop-constraints.patch
+# The drop's shift constraints, from the patched copy; the flow repairs in func, whose file is the base's
+DROP_SHIFT_SDC := $(DROP_SRC)/constraints/shift.sdc
 
 .PHONY: drop-src drop-synth drop-function
 

@@ -13,7 +13,8 @@ REVISION ?= base $(if $(wildcard $(VIEW_BUILD_drop)/6_final.odb),drop)
 
 VIEW_MODES := func shift
 VIEW_SDC_func := $(FLOW_SDC)
-VIEW_SDC_shift := $(SHIFT_SDC)
+# The drop's shift constraints are its own (the patched copy's), as its sign-off reads them
+VIEW_SDC_shift = $(if $(filter drop,$(VIEW_REVISION)),$(DROP_SHIFT_SDC),$(SHIFT_SDC))
 VIEW_CORNERS := slow typical fast
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 
@@ -63,7 +64,7 @@ VIEWINPUTS_netlist = $(COMMON) flow/views_netlist.tcl
 VIEWVARS_extract = $(VIEW_SOURCE)
 VIEWINPUTS_extract = $(COMMON) flow/views_extract.tcl
 VIEWVARS_sdc = $(VIEW_SOURCE) $(VIEW_RUN) $(foreach mode,$(VIEW_MODES),$(VIEW_SDC_$(mode)))
-VIEWINPUTS_sdc = $(COMMON) flow/views_sdc.tcl $(SDC_FILES)
+VIEWINPUTS_sdc = $(COMMON) flow/views_sdc.tcl $(SDC_FILES) $(VIEW_SDC_shift)
 VIEWVARS_timing = $(VIEW_SOURCE)
 VIEWINPUTS_timing = $(COMMON) flow/views_timing.tcl
 VIEWVARS_figures = $(VIEW_SOURCE) $(VIEW_RUN)
