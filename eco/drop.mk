@@ -4,7 +4,7 @@ DROP := build/drop
 DROP_SRC := $(DROP)/src
 DROP_DESIGN := $(DROP)/design.json
 DROP_BUILD ?= $(DROP)/flow
-DROP_VARS = -D drop=$(DROP) -D drop_flow=$(DROP_BUILD) -D base_flow=$(BUILD)
+DROP_VARS = -D drop=$(DROP) -D drop_flow=$(DROP_BUILD) -D drop_final=$(DROP_ECO) -D base_flow=$(BUILD)
 DROP_TREES := rtl tb tests model design.json constraints doc
 DROP_PATCHES := eco/drop-rtl.patch $(wildcard eco/drop-bench.patch) eco/drop-constraints.patch
 # The drop's shift constraints, from the patched copy; the flow repairs in func, whose file is the base's
@@ -60,15 +60,50 @@ DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUIL
   FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb \
   ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)"
 
-.PHONY: drop-flow drop-compare drop-checks drop-signoff
+.PHONY: drop-flow drop-eco drop-compare drop-checks drop-signoff
 
 drop-flow: $(DROP_DESIGN) $(BUILD)/6_final.odb
 	$(DROP_FLOW) synth final
+	$(MAKE) --no-print-directory drop-eco
+
+# The drop's own ECO on the flow's final database (eco/drop_eco.tcl: SRAM inputs that a cell drives over a long
+# new wire), in a folder of its own, with the extraction, both modes' timing (the shift constraints of the drop),
+# the stream-out and the picture of its result. Its result is the drop's final layout.
+DROP_ECO := $(DROP)/eco
+DROP_ECO_LOG := $(DROP_ECO)/logs
+DROP_ECO_ENV := env BUILD_DIR=$(DROP_ECO)
+DROP_ECO_TIME = /usr/bin/time -f '%e s' -o $(DROP_ECO_LOG)/$(1).time
+DROP_ECO_INPUTS = $(SETUP) flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/layout_image.py eco/drop_eco.tcl \
+  $(FLOW_SDC_FILES) $(DROP_SHIFT_SDC)
+
+$(DROP_ECO)/stamps/eco.digest: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(DROP_ROUTE_ADJUSTMENT)'; sha256sum $(DROP_ECO_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "drop-eco: inputs changed"; fi
+
+$(DROP_ECO)/6_final.odb: $(DROP_BUILD)/6_final.odb $(DROP_ECO)/stamps/eco.digest
+	@mkdir -p $(DROP_ECO_LOG)
+	$(call DROP_ECO_TIME,eco) $(DROP_ECO_ENV) ECO_FROM=$(DROP_BUILD) ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco.log eco/drop_eco.tcl > $(DROP_ECO_LOG)/eco.out
+	$(call DROP_ECO_TIME,extract) $(DROP_ECO_ENV) EXTRACT_STAGE=6_final \
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/extract.log flow/extract.tcl > $(DROP_ECO_LOG)/extract.out
+	$(call DROP_ECO_TIME,final_func) $(DROP_ECO_ENV) TIMING_SDC=$(FLOW_SDC) \
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/final_func.log flow/final_timing.tcl > $(DROP_ECO_LOG)/final_func.out
+	$(call DROP_ECO_TIME,final_shift) $(DROP_ECO_ENV) TIMING_SDC=$(DROP_SHIFT_SDC) \
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/final_shift.log flow/final_timing.tcl > $(DROP_ECO_LOG)/final_shift.out
+
+$(DROP_ECO)/6_final.gds: $(DROP_ECO)/6_final.odb
+	$(call DROP_ECO_TIME,gds) $(KLAYOUT) -rd def_file=$(DROP_ECO)/6_final.def -rd out=$@ \
+	  -rd log=$(DROP_ECO)/reports/6_gds.txt -rd pdk=$(PDK_ROOT)/ihp-sg13g2 -r flow/gds.py > $(DROP_ECO_LOG)/gds.log 2>&1
+	$(call DROP_ECO_TIME,image) $(KLAYOUT) -rd gds=$@ -rd out=$(DROP_ECO)/reports/6_layout.png \
+	  -rd pdk=$(PDK_ROOT)/ihp-sg13g2 -r flow/layout_image.py > $(DROP_ECO_LOG)/image.log 2>&1
+
+drop-eco: $(DROP_ECO)/6_final.gds
 
 # Outline, rows, every pin and every macro of the two final databases
 drop-compare: drop-flow
 	@mkdir -p $(DROP)/reports
-	env FLOORPLAN_A=$(BUILD)/6_final.odb FLOORPLAN_B=$(DROP_BUILD)/6_final.odb \
+	env FLOORPLAN_A=$(BUILD)/6_final.odb FLOORPLAN_B=$(DROP_ECO)/6_final.odb \
 	  REPORT=$(DROP)/reports/compare_floorplans.txt $(OPENROAD) scripts/compare_floorplans.tcl
 
 # The floorplan checks and the density map by region and bin on the drop's placed design, against the drop's
@@ -94,12 +129,12 @@ drop-signoff: drop-flow
 	step compare $(MAKE) --no-print-directory drop-compare; \
 	step floorplan $(MAKE) --no-print-directory drop-checks; \
 	step signoff signoff run signoff/desman_rtsa-drop.toml $(DROP_VARS) -j 8 --out $(DROP_SIGNOFF_OUT); \
-	step scan_shift python3 scripts/scan_shift.py $(DROP_BUILD)/6_final.odb $(DROP_BUILD)/scan_chains.json \
+	step scan_shift python3 scripts/scan_shift.py $(DROP_ECO)/6_final.odb $(DROP_BUILD)/scan_chains.json \
 	  --build $(DROP_SIMS)/scan_shift; \
-	step xcheck python3 scripts/xcheck.py $(DROP_BUILD)/6_final.odb --build $(DROP_SIMS)/xcheck; \
-	step trigger_latency python3 scripts/trigger_latency.py $(DROP_BUILD)/6_final.odb \
+	step xcheck python3 scripts/xcheck.py $(DROP_ECO)/6_final.odb --build $(DROP_SIMS)/xcheck; \
+	step trigger_latency python3 scripts/trigger_latency.py $(DROP_ECO)/6_final.odb \
 	  --build $(DROP_SIMS)/trigger_latency; \
-	step layout_figures env BUILD_DIR=$(DROP_BUILD) FIGURES_ODB=$(DROP_BUILD)/6_final.odb \
-	  FIGURES_SPEF=$(DROP_BUILD)/6_final UTILIZATION=$(DROP_UTILIZATION) FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
+	step layout_figures env BUILD_DIR=$(DROP_ECO) FIGURES_ODB=$(DROP_ECO)/6_final.odb \
+	  FIGURES_SPEF=$(DROP_ECO)/6_final UTILIZATION=$(DROP_UTILIZATION) FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
 	  $(OPENROAD) scripts/layout_figures.tcl; \
 	test $$failed -eq 0

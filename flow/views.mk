@@ -6,7 +6,7 @@ VIEW_LOG := $(VIEWS)/logs
 # Revisions. Each takes the final database and GDS of its own build folder and names the run that made them.
 # Without REVISION the views are built for the base, and for the drop once its database exists.
 VIEW_BUILD_base ?= $(BUILD)
-VIEW_BUILD_drop ?= build/drop/flow
+VIEW_BUILD_drop ?= build/drop/eco
 VIEW_RUN_base ?= eco-base3
 VIEW_RUN_drop ?= drop3
 REVISION ?= base $(if $(wildcard $(VIEW_BUILD_drop)/6_final.odb),drop)

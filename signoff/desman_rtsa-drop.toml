@@ -6,12 +6,13 @@ design = "$drop/design.json"
 variant = "drop"
 drop = "build/drop"
 drop_flow = "build/drop/flow"
+drop_final = "build/drop/eco"
 base_flow = "build/flow"
 
 [files]
 synth = "$drop_flow/synth.v"
-odb = "$drop_flow/6_final.odb"
-gds = "$drop_flow/6_final.gds"
+odb = "$drop_final/6_final.odb"
+gds = "$drop_final/6_final.gds"
 
 [frozen]
 start = "$base_flow/6_final.odb"
