@@ -52,8 +52,6 @@ global_route -allow_congestion
 global_route -start_incremental
 
 # A buf_8 beside the driver of each such net takes all of its loads
-set touched {}
-set buffers {}
 set count 0
 set lines {}
 dict for {name pins} $slow_nets {
@@ -72,14 +70,29 @@ dict for {name pins} $slow_nets {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name drop_eco_buffer_$count -net_name drop_eco_net_$count
-  lappend touched $name drop_eco_net_$count
-  lappend buffers drop_eco_buffer_$count
   lappend lines "$name driven by $driver_name ([[[$driver getInst] getMaster] getName]): [join $pins {, }]"
   incr count
 }
 puts "SRAM input nets buffered at their driver: $count"
 foreach line $lines {
   puts "  $line"
+}
+
+# The new buffers (insert_buffer appends a number to the names given) and the nets on both sides of them
+set buffers {}
+set touched {}
+foreach inst [$block getInsts] {
+  if {[string match drop_eco_buffer_* [$inst getName]]} {
+    lappend buffers [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+if {[llength $buffers] != $count} {
+  error "drop ECO: [llength $buffers] new buffers found for $count nets"
 }
 
 # Only the new buffers move: every other cell is held while the rows are legalised
