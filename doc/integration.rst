@@ -8,19 +8,20 @@ interface, and the floorplan and clock trees in Desman-RTSA floorplan and clocki
 
 Every figure below is read from the routed final database of a revision by ``make views`` (the figures and views
 reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. The base revision's figures come from run
-eco-base3. The drop revision is not yet built, so its column says so in every table. It adds no port, and its
-figures will be filled in from its own views.
+eco-base3 and the drop revision's from run drop3 (its final layout after its own ECO, ``build/drop/eco``). The
+drop adds no port, and the floorplan comparison (``make drop-compare``) found its outline, rows, pins and macros
+identical to the base's, so "same" in a drop column means equal to the base's figure.
 
 Outline and pins
 ----------------
 
 ================================  ========================  ================
-item                              base (eco-base3)          drop
+item                              base (eco-base3)          drop (drop3)
 ================================  ========================  ================
-die                               2,252.16 x 1,428.84 um    not yet built
-core, inside the die              2,211.84 x 1,383.48 um    not yet built
-margin left and right             20.16 um                  not yet built
-margin bottom and top             22.68 um                  not yet built
+die                               2,252.16 x 1,428.84 um    same
+core, inside the die              2,211.84 x 1,383.48 um    same
+margin left and right             20.16 um                  same
+margin bottom and top             22.68 um                  same
 ================================  ========================  ================
 
 Every signal pin sits on the die edge, 0.2 um wide and 0.72 um deep, on Metal2 on the north and south edges and on
@@ -30,36 +31,36 @@ north and south edges, y on the west and east edges), run eco-base3.
 ==============  ====  ====  =====  ======  ======================  ================
 pins            dir   bits  edge   layer   position (um)           drop
 ==============  ====  ====  =====  ======  ======================  ================
-clk_core        in    1     west   Metal3  1,287.30                not yet built
-rst_core_n      in    1     west   Metal3  879.90                  not yet built
-s_iq_tvalid     in    1     west   Metal3  877.80                  not yet built
-s_iq_tready     out   1     west   Metal3  875.70                  not yet built
-s_iq_tdata      in    32    west   Metal3  808.50 to 873.60        not yet built
-m_spec_tvalid   out   1     east   Metal3  913.50                  not yet built
-m_spec_tready   in    1     east   Metal3  932.40                  not yet built
-m_spec_tdata    out   32    east   Metal3  898.80 to 972.30        not yet built
-m_spec_tlast    out   1     east   Metal3  915.60                  not yet built
-trigger         out   1     east   Metal3  957.60                  not yet built
-hclk            in    1     north  Metal2  1,203.36                not yet built
-hresetn         in    1     north  Metal2  1,234.56                not yet built
-ahb_hsel        in    1     north  Metal2  1,049.76                not yet built
-ahb_haddr       in    16    north  Metal2  1,016.16 to 1,145.76    not yet built
-ahb_htrans      in    2     north  Metal2  1,090.56 (bit 1),       not yet built
+clk_core        in    1     west   Metal3  1,287.30                same
+rst_core_n      in    1     west   Metal3  879.90                  same
+s_iq_tvalid     in    1     west   Metal3  877.80                  same
+s_iq_tready     out   1     west   Metal3  875.70                  same
+s_iq_tdata      in    32    west   Metal3  808.50 to 873.60        same
+m_spec_tvalid   out   1     east   Metal3  913.50                  same
+m_spec_tready   in    1     east   Metal3  932.40                  same
+m_spec_tdata    out   32    east   Metal3  898.80 to 972.30        same
+m_spec_tlast    out   1     east   Metal3  915.60                  same
+trigger         out   1     east   Metal3  957.60                  same
+hclk            in    1     north  Metal2  1,203.36                same
+hresetn         in    1     north  Metal2  1,234.56                same
+ahb_hsel        in    1     north  Metal2  1,049.76                same
+ahb_haddr       in    16    north  Metal2  1,016.16 to 1,145.76    same
+ahb_htrans      in    2     north  Metal2  1,090.56 (bit 1),       same
                                            1,786.56 (bit 0)
-ahb_hwrite      in    1     north  Metal2  1,210.56                not yet built
-ahb_hsize       in    3     north  Metal2  1,092.96 to 1,208.16    not yet built
-ahb_hburst      in    3     north  Metal2  1,798.56 to 1,803.36    not yet built
-ahb_hprot       in    4     north  Metal2  1,788.96 to 1,796.16    not yet built
-ahb_hwdata      in    32    north  Metal2  1,028.16 to 1,232.16    not yet built
-ahb_hready      in    1     north  Metal2  1,160.16                not yet built
-ahb_hreadyout   out   1     north  Metal2  1,176.96                not yet built
-ahb_hresp       out   1     north  Metal2  1,205.76                not yet built
-ahb_hrdata      out   32    north  Metal2  1,023.36 to 1,200.96    not yet built
-irq             out   1     north  Metal2  1,071.36                not yet built
-scan_in         in    8     south  Metal2  447.36 to 464.16        not yet built
-scan_en         in    1     south  Metal2  732.96                  not yet built
-test_mode       in    1     south  Metal2  735.36                  not yet built
-scan_out        out   8     south  Metal2  737.76 to 754.56        not yet built
+ahb_hwrite      in    1     north  Metal2  1,210.56                same
+ahb_hsize       in    3     north  Metal2  1,092.96 to 1,208.16    same
+ahb_hburst      in    3     north  Metal2  1,798.56 to 1,803.36    same
+ahb_hprot       in    4     north  Metal2  1,788.96 to 1,796.16    same
+ahb_hwdata      in    32    north  Metal2  1,028.16 to 1,232.16    same
+ahb_hready      in    1     north  Metal2  1,160.16                same
+ahb_hreadyout   out   1     north  Metal2  1,176.96                same
+ahb_hresp       out   1     north  Metal2  1,205.76                same
+ahb_hrdata      out   32    north  Metal2  1,023.36 to 1,200.96    same
+irq             out   1     north  Metal2  1,071.36                same
+scan_in         in    8     south  Metal2  447.36 to 464.16        same
+scan_en         in    1     south  Metal2  732.96                  same
+test_mode       in    1     south  Metal2  735.36                  same
+scan_out        out   8     south  Metal2  737.76 to 754.56        same
 ==============  ====  ====  =====  ======  ======================  ================
 
 The inputs that the block does not read (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) lie apart from the
@@ -74,18 +75,35 @@ them is inside the block. In scan shift both clock ports run at 20 MHz (50 ns) f
 Each clock has a built tree inside the block, so the chip sees a long clock latency from the clock pin to the
 registers. The chip must balance the registers that talk to the block's ports to the mean of this latency. The
 table gives the mean arrival at the block's registers after the clock pin, with no driver in front of the pin, and
-the means of the early and late arrivals under the 5% derates (hand-off constraints, run eco-base3):
+the means of the early and late arrivals under the 5% derates (hand-off constraints), first for the base (run
+eco-base3):
 
-========  ========  =====  =====  =====  =========================  ================
-clock     corner    mean   early  late   model tree path min / max  drop
-========  ========  =====  =====  =====  =========================  ================
-clk_core  slow      2.390  2.252  2.529  1.675 / 2.878              not yet built
-clk_core  typical   1.505  1.414  1.595  1.057 / 1.857              not yet built
-clk_core  fast      1.008  0.945  1.070  0.707 / 1.287              not yet built
-hclk      slow      0.479  0.449  0.508  0.486 / 0.511              not yet built
-hclk      typical   0.302  0.283  0.321  0.311 / 0.327              not yet built
-hclk      fast      0.206  0.193  0.220  0.210 / 0.221              not yet built
-========  ========  =====  =====  =====  =========================  ================
+========  ========  =====  =====  =====  =========================
+clock     corner    mean   early  late   model tree path min / max
+========  ========  =====  =====  =====  =========================
+clk_core  slow      2.390  2.252  2.529  1.675 / 2.878
+clk_core  typical   1.505  1.414  1.595  1.057 / 1.857
+clk_core  fast      1.008  0.945  1.070  0.707 / 1.287
+hclk      slow      0.479  0.449  0.508  0.486 / 0.511
+hclk      typical   0.302  0.283  0.321  0.311 / 0.327
+hclk      fast      0.206  0.193  0.220  0.210 / 0.221
+========  ========  =====  =====  =====  =========================
+
+The drop revision (run drop3) has its own tree, built by the same flow on its own placement:
+
+========  ========  =====  =====  =====  =========================
+clock     corner    mean   early  late   model tree path min / max
+========  ========  =====  =====  =====  =========================
+clk_core  slow      2.342  2.205  2.478  1.720 / 3.112
+clk_core  typical   1.470  1.383  1.558  1.082 / 1.921
+clk_core  fast      0.984  0.923  1.045  0.722 / 1.271
+hclk      slow      0.328  0.305  0.349  0.297 / 0.463
+hclk      typical   0.209  0.193  0.223  0.187 / 0.294
+hclk      fast      0.141  0.130  0.151  0.124 / 0.198
+========  ========  =====  =====  =====  =========================
+
+A chip that takes both revisions balances each to its own figures: the drop's ``clk_core`` mean is 48 ps earlier
+and its ``hclk`` mean 151 ps earlier than the base's at the slow corner.
 
 All figures are in ns and are the same in both modes. The Liberty models also carry the clock tree path of their
 earliest and latest register (the last column), which is not the point to balance to. A clock tree tool that takes
@@ -138,18 +156,18 @@ delays use the early latency. For example, at the slow corner ``s_iq_tdata`` get
 delay of 3.9 - 2.529 = 1.371 ns (maximum) and -2.252 ns (minimum). A chip whose interface registers are off the
 balance point loses the difference from the budget.
 
-With the hand-off constraints the block's own timing at the pins is, in ns (run eco-base3):
+With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and drop3):
 
-======  ========  =============  ===========  ================
-mode    corner    setup slack    hold slack   drop
-======  ========  =============  ===========  ================
-func    slow      +0.280         +0.132       not yet built
-func    typical   +1.574         +0.103       not yet built
-func    fast      +2.186         +0.014       not yet built
-shift   slow      +23.076        +0.132       not yet built
-shift   typical   +23.243        +0.070       not yet built
-shift   fast      +23.329        +0.014       not yet built
-======  ========  =============  ===========  ================
+======  ========  =============  ===========  ==================  =================
+mode    corner    setup slack    hold slack   drop setup slack    drop hold slack
+======  ========  =============  ===========  ==================  =================
+func    slow      +0.280         +0.132       +0.165              +0.073
+func    typical   +1.574         +0.103       +1.680              +0.069
+func    fast      +2.186         +0.014       +2.261              +0.022
+shift   slow      +23.076        +0.132       +22.619             +0.073
+shift   typical   +23.243        +0.070       +22.973             +0.069
+shift   fast      +23.329        +0.014       +23.172             +0.022
+======  ========  =============  ===========  ==================  =================
 
 Test
 ----
@@ -157,14 +175,24 @@ Test
 Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, which hold all 7,090 flip-flops of the block
 (run eco-base3):
 
-=======  =======  ========  ======  ===========================  ================
-chain    flops    clk_core  hclk    lockup latch                 drop
-=======  =======  ========  ======  ===========================  ================
-0, 3     887      887       0                                    not yet built
-1, 2, 4  886      886       0                                    not yet built
-5        886      776       110     after the 110th flop         not yet built
-6, 7     886      886       0                                    not yet built
-=======  =======  ========  ======  ===========================  ================
+=======  =======  ========  ======  ===========================
+chain    flops    clk_core  hclk    lockup latch
+=======  =======  ========  ======  ===========================
+0, 3     887      887       0
+1, 2, 4  886      886       0
+5        886      776       110     after the 110th flop
+6, 7     886      886       0
+=======  =======  ========  ======  ===========================
+
+The drop's chains hold its 7,811 flip-flops (run drop3), on the same ports and with the same lockup latch:
+
+==========  =======  ========  ======  ===========================
+chain       flops    clk_core  hclk    lockup latch
+==========  =======  ========  ======  ===========================
+0, 3, 6     977      977       0
+1, 2, 4, 7  976      976       0
+5           976      866       110     after the 110th flop
+==========  =======  ========  ======  ===========================
 
 Chain 5 starts with every ``hclk`` flop and passes into ``clk_core`` through ``scan_lockup_latch``
 (``sg13g2_dllrq_1``), which is open while ``hclk`` is low. The tester must therefore pulse both clocks in phase at
@@ -184,8 +212,8 @@ pins, which meet the TopMetal1 straps above. TopMetal2 is left entirely to the c
 =====  ======  ======  =======  ==============================  ================
 net    straps  width   pitch    first strap from the left edge  drop
 =====  ======  ======  =======  ==============================  ================
-VDD    29      2.2 um  75.6 um  70.46 um                        not yet built
-VSS    30      2.2 um  75.6 um  32.66 um                        not yet built
+VDD    29      2.2 um  75.6 um  70.46 um                        same
+VSS    30      2.2 um  75.6 um  32.66 um                        same
 =====  ======  ======  =======  ==============================  ================
 
 The chip feeds the block from horizontal TopMetal2 straps, with a via wherever a strap crosses a TopMetal1 strap of
@@ -213,7 +241,7 @@ Hand-off views
 
 ``make views`` builds the views of each revision from its final database and GDS into ``VIEWS/REVISION`` (for
 example ``make views VIEWS=build/views_h``). Without ``REVISION`` it builds the base, and the drop as soon as
-``build/drop/flow/6_final.odb`` exists. ``make views REVISION=drop`` builds the drop alone. ``VIEW_BUILD_drop``
+``build/drop/eco/6_final.odb`` (the drop's final layout, after its own ECO) exists. ``make views REVISION=drop`` builds the drop alone. ``VIEW_BUILD_drop``
 moves its build folder and ``VIEW_RUN_drop`` names its run, as ``VIEW_BUILD_base`` and ``VIEW_RUN_base`` do for the
 base. The views follow the database's date and the content of their scripts, and never start the flow. On
 eco-base3 the whole build took 12.9 minutes on a shared machine: 6.5 for the hand-off constraints (six sessions of
@@ -247,13 +275,14 @@ netlist with the kit's libraries, reads the SPEF and the hand-off constraints of
 Liberty model in a session of its own. The check then compares, port by port, the model's setup, hold and
 clock-to-output with the block's own timing under the model's conditions (no derates, no uncertainty, every port at
 0 ns against its clock), within 10 ps. It also compares the port slack under the hand-off constraints with the slack
-under the block's own constraints, within 10 ps. On eco-base3 (base) every view passed:
+under the block's own constraints, within 10 ps. On eco-base3 (base) and drop3 (drop) every view passed (``CHECK
+VIEWS PASS``; the drop column gives model error, port slacks and constraint error):
 
 =====  =======  ====  ===========  ===========  ================  ================
 mode   corner   arcs  model error  port slacks  constraint error  drop
 =====  =======  ====  ===========  ===========  ================  ================
-func   each     251   1.0 ps       355          1.6 ps            not yet built
-shift  each     275   1.1 ps       380          1.6 ps            not yet built
+func   each     251   1.0 ps       355          1.6 ps            1.0, 355, 3.3 ps
+shift  each     275   1.1 ps       380          1.6 ps            1.0, 380, 3.3 ps
 =====  =======  ====  ===========  ===========  ================  ================
 
 The check must fail on a bad view. ``make views-faults`` runs it on a copy of the views with the func fast Liberty
