@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again later from the plan alone. The
 channel-power plan of the drop revision got the same review (DR10 to DR16). DR17 and DR18 are faults of the
-design and its constraints that the base's layout and sign-off runs showed, and DR19 is a fault of the drop's
-specification found by bounding the frame power that the transform can produce. Each row is a fault shown by a worked
+design and its constraints that the base's layout and sign-off runs showed, DR19 is a fault of the drop's
+specification found by bounding the frame power that the transform can produce, and DR20 a fault of the drop's
+constraints that its layout run showed. Each row is a fault shown by a worked
 case, with the fix taken into the specification and the bench run or flow run that covers it. Bench runs are named
 by their ``+test=`` argument.
 
@@ -133,6 +134,11 @@ by their ``+test=`` argument.
      - medium
      - 2^39 and 39,936 stay in the specification as limits of the number format, and the reachable range is stated once: every band sum at most 2,148,705,256, every level at most 31,744 and every ratio within 31,744 either way, so the clamp is kept for the format and never reached and a ``MAIN_MIN`` above 31,744 forms no ratio. The example now has noise of 2^14 in each neighbour, ``MAIN_MIN`` 29,696 (0x7400) and burst sums of 2^15, 2^30 and 2^16, with the same ratios (-15,360 and -14,336) and the same outcome. The RTL is unchanged.
      - model self-test ``channel reachable range``, bench ``channel`` (drop), whose session 2 puts a neighbour at level 30,619 over a main band at 2,048 (ratio 28,571) against limits of 28,570, 28,571 and 28,572, after a frame whose main band lies just under ``MAIN_MIN``
+   * - DR20
+     - The drop's channel-power settings (band edges and enables, limits, main band, ``MAIN_MIN``, interrupt enables) load the bridge's held write data, as the register file does, but the base's shift constraints take hold from ``hclk`` off the D pins of the register file and the request synchronizer only. In shift every scan flop loads its scan input, yet the kit's scan flops check hold on D, so drop3's flow reported shift hold of -1.584 ns at the slow corner (TNS -146.2 ns) on paths such as ``u_bridge.wdata_hold_reg[5]`` to ``u_chanpower.gen_settings[3].low_reg[5]/D``, which carry nothing in shift.
+     - medium
+     - The drop gets shift constraints of its own (``eco/drop-constraints.patch`` on the base's), whose list adds ``u_chanpower.*_reg*/D``; the drop's sign-off and views read them, and the base's stay as they are.
+     - run drop3: the flow's database with the drop's shift constraints meets shift hold (+0.073 ns slow, +0.022 ns fast), and the drop's sign-off run judges both modes with them
 
 Checked and found sound in the same readings: the capture rotation at the nominal rate, the two-port delay lines
 (the read address leads the write, so the ports never meet one address), the count read-modify-write (an address

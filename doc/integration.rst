@@ -236,6 +236,37 @@ Keep-outs
 * The block has no placement blockage or halo that the chip must keep. The margin between die and core holds only
   the pin wiring.
 
+What differs between the revisions
+----------------------------------
+
+The drop revision is the base with the channel-power unit (``rtsa_chanpower``, Desman-RTSA specification, Channel
+power) and its register decoding. Ports, pins, outline, macros, supply grid, clocks, resets, port budgets and test
+ports are the same. Software sees the differences below; the figures are from the sign-off runs and final databases
+of eco-base3 and drop3.
+
+==================================  ==============================  ======================================
+item                                base (eco-base3)                drop (drop3)
+==================================  ==============================  ======================================
+registers 0x0100 to 0x01FF          every access answered ERROR     channel-power registers (Desman-RTSA
+                                                                    interface, Channel-power registers);
+                                                                    unused offsets read 0, writes ignored
+interrupt sources on ``irq``        ``IRQ_STATUS & IRQ_ENABLE``     also ``CHAN_IRQ_STATUS &
+                                                                    CHAN_IRQ_ENABLE`` (band limits, result)
+cells synthesized (flat)            41,671                          45,185
+cells placed, with tree and fill    55,715                          60,565
+  aside
+standard-cell area                  947,068 um2                     1,035,400 um2
+utilization (specification's        52.0%                           56.8%
+  definition)
+flip-flops in the scan chains       7,090                           7,811
+power on the workload               40.3 mW                         40.9 mW
+clk_core mean latency, slow         2.390 ns                        2.342 ns
+==================================  ==============================  ======================================
+
+A chip that is built for one revision and takes the other keeps the same floorplan, pins and straps, but must read
+the other revision's Liberty models, SDC and clock latency, because each revision has its own clock tree and port
+timing.
+
 Hand-off views
 --------------
 

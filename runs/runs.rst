@@ -51,3 +51,10 @@ run did not reach that stage.
    40, route-drop1, detailed routing, -0.784, -0.784, +0.020, 0, 0, "1,055,467", Drop layout previews
    41, final-drop1, final repair (stopped in the ECO), -0.024, -0.024, -0.354, 0, 0, "1,061,449", Drop layout previews
    42, grt-drop2, global routing, -0.146, -0.585, +0.080, 0, -, "1,028,289", Drop layout previews
+   43, place-drop3, global placement, -0.448, -7.872, -, -, -, "883,615", Drop run drop3
+   44, cts-drop3, clock tree, +0.011, 0.000, +0.073, -, -, "1,020,469", Drop run drop3
+   45, grt-drop3, global routing, -0.146, -0.585, +0.080, 0, -, "1,028,289", Drop run drop3
+   46, route-drop3, detailed routing, +0.016, 0.000, -0.006, 0, 0, "1,028,464", Drop run drop3
+   47, final-drop3, final repair, -0.833, -0.833, +0.007, 0, 0, "1,034,063", Drop run drop3
+   48, eco-drop3, flow's ECO, +0.166, 0.000, +0.022, 0, 0, "1,035,329", Drop run drop3
+   49, dropeco-drop3, drop's ECO, GDS and sign-off, +0.166, 0.000, +0.022, 0, 0, "1,035,400", Drop run drop3

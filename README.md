@@ -1,60 +1,84 @@
-# Desman-RTSA
+# Desman-RTSA, release 1.0
 
 Desman-RTSA is the real-time spectrum and burst analyzer of a TDMA transmitter-tester chip. It takes complex
 baseband at 70 MS/s on an AXI4-Stream, computes a 256-point spectrum every 256 cycles of a 140 MHz clock, checks
 every bin against a spectral mask and pulses a trigger pin on a violation, keeps per-bin level histograms, and
 measures burst rise and fall times. Bin power and flags leave on a second stream, and software reaches registers
 and memories over AHB-Lite. The block is one flat hardened level, `desman_rtsa`, in IHP SG13G2 with 16 SRAM macros.
+It comes in two revisions with the same outline, pins, macros and supply grid: the base, and the drop, which adds
+channel power over four programmable bin bands in the reserved register range (Desman-RTSA specification, Channel
+power).
 
 ![layout](runs/layout.png)
 
 The routed base revision in the frozen outline (run eco-base3): the 16 macros with their Metal5 straps, the main
 region in the north, the capture buffers in the south-west, and the persistence banks and FFT delays in the
-south-east.
+south-east. The drop's layout (run drop3) is `runs/layout-drop.png`.
 
-## Status
+## Release 1.0
 
-The RTL is frozen, and the outline is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48 um, die 2,252.16 x
-1,428.84 um, 3,217,976 um2). The base revision is **signed off**: sign-off of its whole run eco-base3 at commit
-6523848 ends `SIGNOFF PASS desman_rtsa-base`, and the project's own scripts pass on it (record "Base sign-off run
-base3"). eco-base3 was built by `make signoff` from an empty build folder (started at commit b088c6e, with the ECO
-of b10c884 in its final stage; both commits give the flow the same inputs up to routing, and b10c884 the final
-stage's). That run's own sign-off ended `SIGNOFF FAIL` with 27 checks passed, only because three rows of
-`signoff/pending` no longer had anything under them; 6523848 removed them and committed the recorded figures, and
-the second sign-off of the same layout passed. Setup +0.303 ns and hold +0.039 ns (worst over the corners and both
-modes), clock-pin slew 68.65 ps, port skew 0.293 ns, utilization 52.0%. A whole `make signoff` from an empty
-build folder has not been repeated at a later commit; later commits change no input of the base's flow.
+This is version 1.0: both revisions with their layouts, sign-off runs, hand-off views (`make views`) and
+integration notes (Desman-RTSA integration notes). The RTL of the base is frozen, the drop's RTL, bench and
+constraints are patches in `eco/`, and the outline is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48
+um, die 2,252.16 x 1,428.84 um, 3,217,976 um2).
 
-The drop revision (channel power over four bin bands) is specified, reviewed, modelled and written as patches in
-`eco/`. Its function checks pass on the patched copy (bench 16 of 16, coverage 100% of lines and branches with the
-unreachable ratio clamp excluded, mutants 28 of 30 and 19 of 20). Its channel-power unit was rebuilt for size
-(5,644 to 4,040 cells) and is still above the plan. Two layout previews in eco-base2's floorplan reached detailed
-and global routing (record "Drop layout previews"), but the drop's own run from the signed-off base, its sign-off
-and its views have not been made, so the drop is **not signed off**.
+| revision | verdict | layout run, built at commit | sign-off run at commit |
+|---|---|---|---|
+| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | eco-base3: `make signoff` from an empty build folder at b088c6e, final stage at b10c884 | 6523848 |
+| drop | **signed off**: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts pass (scan shift, four-state reset, trigger latency, layout figures, floorplan comparison), except the density bar of the placed drop (open) | drop3: `make drop-flow` from eco-base3's final database, flow at c86570b, the drop's ECO at c291899 | e63cb7c |
+
+The base: eco-base3's own sign-off in `make signoff` ended `SIGNOFF FAIL` with 27 checks passed, only because
+three rows of `signoff/pending` no longer had anything under them; 6523848 removed them and committed the recorded
+figures, and the second sign-off of the same layout passed (record "Base sign-off run base3").
+
+The drop: drop3 was started by `make drop-flow` in a worktree whose build folder held eco-base3, so only the
+drop's stages ran. Two faults showed in its final reports and were fixed before its sign-off (record "Drop run
+drop3"): shift hold into the channel-power settings, which the base's shift constraints did not name (the drop now
+has its own, `eco/drop-constraints.patch`), and three SRAM data nets that the flow's ECO had hung on hold delay
+cells 340 to 460 um away (1.23 ns of slew; the drop's own ECO stage, `eco/drop_eco.tcl`, buffers them at their
+driver). Its figures were recorded (`signoff run --record`, commit e63cb7c) before its whole sign-off run.
+Its whole sign-off run in `make drop-signoff` (commit e63cb7c) ended `SIGNOFF PASS desman_rtsa-drop` with 31
+checks passed (excerpt `runs/drop3-signoff.txt`). Of the project's own steps there, the floorplan comparison
+(outline, 192 pins and 16 macros identical to eco-base3), scan shift, four-state reset, trigger latency (6 cycles) and layout figures (56.8%) pass; the floorplan check of the
+placed drop fails on its density bar (72.8% against 72%), a listed miss, so `make drop-signoff`, and with it
+`make signoff`, ends with that one step failed.
+
+What is open stands in `signoff/pending`, each row with its figure:
+
+- `drop_size`: 45,185 cells synthesized against the corrected planned size of about 44,000; 1,035,400 um2 of cells
+  routed, 56.8% of the outline against the drop's budget of 56.0% (1,020,200 um2).
+- `drop_density`: the drop's placed design reaches 72.8% in one main-region bin against the 72% bar of design
+  review DR4 (`make drop-checks` fails on it); its routing showed no overflow and no marker.
+
+Not repeated: a whole `make signoff` from an empty build folder for both revisions in one run (base to GDS, its
+sign-off, the drop to GDS and its sign-off: about nine hours on this machine). Each revision's layout was built
+by make from committed files as described above, and commits after them change no input of the base's flow, nor
+of the drop's flow and ECO.
 
 Figures name the run in `runs/` that gave them.
 
 ## Targets and results
 
-| target | required | base (eco-base3, commit b10c884) | drop |
+| target | required | base (eco-base3) | drop (drop3) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.303 ns (sign-off; func slow, typical, fast +0.303, +1.609, +2.233 ns; shift +23.07 ns) | -0.146 ns at global route (preview drop2, flow timing) |
-| hold | >= 0 with 50 ps uncertainty | +0.039 ns at the fast corner (func and shift; slow +0.179, typical +0.133 ns func, +0.105 ns shift) | not built |
-| port registers | within 500 ps of the mean clock arrival | 0.293 ns at the slow corner, 0 of 107 over (0.439 ns over the 1,749 port registers of shift, against 1.5 ns) | not built |
-| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 68.65 ps, 0 of 7,091 pins over | not built |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over (sign-off, both modes, three corners) | not built |
-| scan shift | 20 MHz, eight chains | eight chains of 886 to 887 flops, shift simulation passes | not built |
-| FFT output to trigger pin | at most 7 cycles | 6 cycles (trigger latency simulation of the final netlist, eco-base3) | 6 cycles (bench of the patched copy) |
-| throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | 256 (bench of the patched copy) |
-| static IR drop | 3% per rail | 0.146% (VSS), 0.117% (VDD) with chip straps every 100 um as sources | not built |
-| utilization | 52% (base) and near 56% (drop) in the frozen outline | 52.0% (layout figures, eco-base3) | 56.4% at global route (preview drop2) |
-| size | corrected planned size about 41,700 cells (base), about 44,000 (drop) | 41,671 cells synthesized flat | 45,201 cells synthesized flat (open, `drop_size`) |
-| die area | at most 3,218,000 um2 | 3,217,976 um2 | same outline |
-| routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | overflow 0 at global route (drop2) |
-| DRC, LVS | clean | clean, 862 rules (SRAMs as black boxes in LVS) | not built |
-| power | reported | 40.3 mW on the workload | not built |
-| bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% (4 points of the ratio clamp excluded) |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed in the record "Surviving mutants") | 28 of 30, 19 of 20 |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.303 ns (sign-off; func slow, typical, fast +0.303, +1.609, +2.233 ns; shift +23.07 ns) | +0.282 ns (sign-off; func slow, typical, fast +0.282, +1.719, +2.299 ns; shift +22.61 ns) |
+| hold | >= 0 with 50 ps uncertainty | +0.039 ns at the fast corner (func and shift; slow +0.179, typical +0.133 ns func, +0.105 ns shift) | +0.026 ns at the fast corner (func and shift; slow +0.112, typical +0.074 ns) |
+| port registers | within 500 ps of the mean clock arrival | 0.293 ns at the slow corner, 0 of 107 over (0.439 ns over the 1,749 port registers of shift, against 1.5 ns) | 0.318 ns at the slow corner, 0 of 107 over (`hclk` 0.127 ns, 0 of 89; 0.325 ns over the 2,441 port registers of shift, against 1.5 ns) |
+| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 68.65 ps, 0 of 7,091 pins over | latency 2.522 ns, skew over all registers 1.085 ns; sink slew 65.52 ps, 0 of 7,812 pins over (sign-off) |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over (sign-off, both modes, three corners) | no pin over (sign-off, both modes, three corners) |
+| scan shift | 20 MHz, eight chains | eight chains of 886 to 887 flops, shift simulation passes | eight chains of 976 to 977 flops, shift simulation passes |
+| FFT output to trigger pin | at most 7 cycles | 6 cycles (trigger latency simulation of the final netlist, eco-base3) | 6 cycles (trigger latency simulation of the final netlist, drop3) |
+| throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | `spectrum_cycles` 256 |
+| static IR drop | 3% per rail | 0.146% (VSS), 0.117% (VDD) with chip straps every 100 um as sources | 0.111% (VDD), 0.085% (VSS) with the same sources |
+| utilization | 52% (base) and near 56% (drop) in the frozen outline | 52.0% (layout figures, eco-base3) | 56.8% (layout figures, drop3; open against the 56% budget, `drop_size`) |
+| size | corrected planned size about 41,700 cells (base), about 44,000 (drop) | 41,671 cells synthesized flat | 45,185 cells synthesized flat (open, `drop_size`) |
+| die area | at most 3,218,000 um2 | 3,217,976 um2 | 3,217,976 um2, outline, pins and macros identical (floorplan comparison) |
+| placed density | no main-region bin above 72% (design review DR4) | 67.2% (placed, as `make ci` builds it) | 72.8% (open, `drop_density`) |
+| routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | overflow 0, 0 router violations, 0 antenna nets |
+| DRC, LVS | clean | clean, 862 rules (SRAMs as black boxes in LVS) | clean, 862 rules (SRAMs as black boxes in LVS) |
+| power | reported | 40.3 mW on the workload | 40.9 mW on the workload |
+| bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% (4 points of the unreachable ratio clamp excluded, design review DR19) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed in the record "Surviving mutants") | 28 of 30, 19 of 20 (same survivors) |
 
 ## Own checks
 
@@ -63,7 +87,8 @@ OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault`
 check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-sdc, are in the run
 record "Own checks on the clock-tree database" in `runs/`. On the final database eco-base3 all four pass: scan shift
 through 8 chains of 886 to 887 flops, no unknown control output after reset, trigger latency 6 cycles, and the
-layout figures (utilization 52.0%, inside 52% +-2). `scripts/compare_floorplans.tcl` compares the outline, rows,
+layout figures (utilization 52.0%, inside 52% +-2). On the drop's final database drop3 all four pass too (8 chains of 976 to 977 flops, trigger latency 6
+cycles, utilization 56.8%), and `make drop-checks` fails on the placed drop's density bar (72.8% against 72%). `scripts/compare_floorplans.tcl` compares the outline, rows,
 pins and macros of two databases (the base and the drop), and is seen to fail on a macro moved by one site and a pin
 moved by one track.
 
@@ -112,7 +137,9 @@ revision whose final database exists, with their check), `make sims` (the netlis
 (everything from a clean checkout: the base to GDS, its whole sign-off run and the project's own scripts, then
 the same for the drop). The drop's targets are `make drop-src` (a copy of the sources with the patches of
 `eco/`), `make drop-function`, `make drop-flow` (the base's stages in the base's floorplan, from the base's final
-database), `make drop-compare` and `make drop-signoff`. `build/` may be a link to a cache folder; stages restart
+database, then the drop's own ECO stage, `make drop-eco`, whose result in `build/drop/eco` is the drop's final
+layout), `make drop-compare`, `make drop-checks` (the floorplan checks and density map on the drop's placed
+design) and `make drop-signoff`. `build/` may be a link to a cache folder; stages restart
 from the one whose inputs changed.
 
 The flow's last stage, after detailed routing, repairs on extracted parasitics and reroutes the nets it touched
