@@ -145,7 +145,9 @@ power-sources: $(POWER_ODB)
 	signoff validate signoff/desman_rtsa.toml
 
 # The whole sign-off run, the project's own netlist simulations and the layout figures on the final layout.
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. The drop's layout starts from the base's final
+# database, so it is built beside the base's sign-off run and simulations (its log in the views' log folder);
+# the drop's own step then builds whatever of it is missing, or fails where it failed, and signs it off.
 SIGNOFF_OUT := build/signoff/desman_rtsa-base
 SIM_ODB ?= $(BUILD)/6_final.odb
 SIM_CHAINS ?= $(BUILD)/scan_chains.json
@@ -165,8 +167,10 @@ STEP_layout_figures = env FIGURES_ODB=$(SIM_ODB) FIGURES_SPEF=$(SIM_SPEF) \
 signoff: $(BUILD)/6_final.gds $(SIM_ODB)
 	@mkdir -p $(VIEW_LOG)
 	@$(RUN_STEP); \
+	$(MAKE) --no-print-directory drop-flow > $(VIEW_LOG)/drop_flow.log 2>&1 & drop_flow=$$!; \
 	step signoff signoff run signoff/desman_rtsa.toml -j 8 --out $(SIGNOFF_OUT); \
 	$(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
+	wait $$drop_flow || echo "drop layout failed (log $(VIEW_LOG)/drop_flow.log)"; \
 	step drop $(MAKE) --no-print-directory drop-signoff; \
 	test $$failed -eq 0
 

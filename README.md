@@ -134,8 +134,8 @@ passed and failed steps.
 
 Other targets: `make synth`, `make place`, `make flow` (through GDS), `make views` (hand-off views of each
 revision whose final database exists, with their check), `make sims` (the netlist simulations) and `make signoff`
-(everything from a clean checkout: the base to GDS, its whole sign-off run and the project's own scripts, then
-the same for the drop). The drop's targets are `make drop-src` (a copy of the sources with the patches of
+(everything from a clean checkout: the base to GDS, then its whole sign-off run and the project's own scripts
+while the drop is laid out from the base's final database, then the same checks for the drop). The drop's targets are `make drop-src` (a copy of the sources with the patches of
 `eco/`), `make drop-function`, `make drop-flow` (the base's stages in the base's floorplan, from the base's final
 database, then the drop's own ECO stage, `make drop-eco`, whose result in `build/drop/eco` is the drop's final
 layout), `make drop-compare`, `make drop-checks` (the floorplan checks and density map on the drop's placed
