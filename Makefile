@@ -84,7 +84,7 @@ VARS_floorplan = $(CORE_SITES) $(CORE_ROWS) $(UTILIZATION) $(GROWTH)
 INPUTS_floorplan = $(SETUP) flow/plan.tcl $(FLOORPLAN_SCRIPT) $(FLOORPLAN_FROM)
 INPUTS_pdn = $(SETUP) flow/pdn.tcl
 VARS_place = $(PLACE_DENSITY) $(FLOW_SDC)
-INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(FLOW_SDC_FILES)
+INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(FLOW_SDC_FILES) $(filter-out flow/place.tcl,$(PLACE_SCRIPT))
 VARS_cts = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN)
 INPUTS_cts = $(SETUP) flow/eco.tcl flow/cts.tcl $(FLOW_SDC_FILES)
 VARS_grt = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
@@ -111,8 +111,9 @@ $(BUILD)/reports/synth_units.txt: $(STAMPS)/synth_units.digest
 	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $@
 
 # Physical stages. A revision built in another's floorplan names that revision's final database as
-# FLOORPLAN_FROM and a floorplan script that reads it.
+# FLOORPLAN_FROM and a floorplan script that reads it, and may place with a script of its own.
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PLACE_SCRIPT ?= flow/place.tcl
 FLOORPLAN_FROM ?=
 export FLOORPLAN_FROM
 $(BUILD)/1_floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.digest $(FLOORPLAN_FROM)
@@ -122,7 +123,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(STAMPS)/pdn.digest
 	$(call TIME,pdn) $(OPENROAD) -log $(LOG)/pdn.log flow/pdn.tcl > $(LOG)/pdn.out
 
 $(BUILD)/3_place.odb: $(BUILD)/2_pdn.odb $(STAMPS)/place.digest
-	$(call TIME,place) $(OPENROAD) -log $(LOG)/place.log flow/place.tcl > $(LOG)/place.out
+	$(call TIME,place) $(OPENROAD) -log $(LOG)/place.log $(PLACE_SCRIPT) > $(LOG)/place.out
 
 # Clock trees and timing repair, global routing with its repair, detailed routing
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts.digest

@@ -53,11 +53,12 @@ drop-function: $(DROP_DESIGN)
 
 # Layout of the drop. Synthesis and every stage after the floorplan are the base's own; the floorplan takes the
 # outline, rows, pins and macro places from the base's final database, and the grid script builds the same grid.
+# Placement runs the base's script with the global placer taken on to a lower overflow (eco/drop_place.tcl).
 # The drop's first global route (on eco-base2's floorplan) overflowed by one track in seven gcells of the channel
 # between persistence banks 6 and 7, on Metal3 and Metal5, so the drop takes a little less off those two layers.
 DROP_ROUTE_ADJUSTMENT ?= 0.5 0.35 0.15 0.1
 DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) \
-  FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb \
+  FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb PLACE_SCRIPT=eco/drop_place.tcl \
   ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)"
 
 .PHONY: drop-flow drop-eco drop-compare drop-checks drop-signoff
