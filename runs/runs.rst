@@ -58,3 +58,7 @@ run did not reach that stage.
    47, final-drop3, final repair, -0.833, -0.833, +0.007, 0, 0, "1,034,063", Drop run drop3
    48, eco-drop3, flow's ECO, +0.166, 0.000, +0.022, 0, 0, "1,035,329", Drop run drop3
    49, dropeco-drop3, drop's ECO, GDS and sign-off, +0.166, 0.000, +0.022, 0, 0, "1,035,400", Drop run drop3
+   50, place-dens-target, placement (drop3's netlist; target density 0.50 / 0.52 / 0.60), -0.448, -7.872, -, -, -, "883,615", Drop placement density
+   51, place-dens-pad, placement (one site of padding beside each scan flop), -0.413, -7.520, -, -, -, "883,615", Drop placement density
+   52, place-dens-o05, placement (overflow 0.05; densest bin 71.9%), -0.624, -18.017, -, -, -, "883,729", Drop placement density
+   53, place-dens-o03, placement (overflow 0.03; placer diverged), -, -, -, -, -, -, Drop placement density
