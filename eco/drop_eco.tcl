@@ -1,24 +1,56 @@
-# Drop revision: ECO on the flow's final database for SRAM inputs that a cell drives over a long new wire
+# Drop revision: ECO on the flow's final database for SRAM inputs that a cell drives over a long new wire, and for
+# setup on the extracted parasitics
 #
 # The flow's last ECO repairs hold after its edits, and its hold cells are new nets, which have no extracted
 # parasitics in that session. In drop3 it hung data inputs of capture buffers 2 and 3 on hold delay cells
 # (sg13g2_dlygate4sd2_1) 340 to 460 um away, which the extraction after the ECO then read at up to 1.23 ns of slew
 # against the SRAM pins' 0.595 ns. This stage reads the extracted final database, gives every such net a buf_8
-# beside its driver, so that the driver keeps its short wire and the buffer drives the long one, and routes the
-# touched nets again. Every other cell stays where it is.
+# beside its driver, so that the driver keeps its short wire and the buffer drives the long one.
+#
+# The flow's final stage and ECO repair setup without buffering. In drop4 (placed at 5% overflow) that left the
+# count read of the persistence unit 0.21 ns short at the slow corner, behind a chain of eight small buffers on
+# the access address. Here setup is repaired with buffering as well, and hold again after it. The new and resized
+# cells are legalised with every other cell held, and the nets whose pins changed or moved are routed again.
 #
 # BUILD_DIR is the ECO's own folder; ECO_FROM is the flow's build folder, whose 6_final database and SPEF it reads.
 source flow/setup.tcl
 set from $::env(ECO_FROM)
-load_stage $from/6_final.odb 1 1
 set_thread_count 8
+
+# The port budgets follow the clock tree's latency, which the constraints take from the timing when they are read,
+# so they are read after the extracted parasitics, as in the flow's final timing. Read ahead of them, they gave
+# drop4's outputs 0.2 ns of hold miss that the final timing does not show.
+read_timing
+read_db $from/6_final.odb
 set_dont_use $dont_use_cells
+set_parasitics
 foreach corner {slow fast} {
   read_spef -corner $corner $from/6_final_$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set threshold 0.45
+set setup_margin 0.1
+
+# Pins and places of every signal net, to find the nets that the ECO touches
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
 
 report_stage 6_drop_eco_before
 
@@ -45,6 +77,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_shapes]
 foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -78,27 +115,46 @@ foreach line $lines {
   puts "  $line"
 }
 
-# The new buffers (insert_buffer appends a number to the names given) and the nets on both sides of them
+# The new buffers (insert_buffer appends a number to the names given)
 set buffers {}
-set touched {}
 foreach inst [$block getInsts] {
   if {[string match drop_eco_buffer_* [$inst getName]]} {
     lappend buffers [$inst getName]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend touched [[$iterm getNet] getName]
-      }
-    }
   }
 }
 if {[llength $buffers] != $count} {
   error "drop ECO: [llength $buffers] new buffers found for $count nets"
 }
 
-# Only the new buffers move: every other cell is held while the rows are legalised
+# Setup with buffering, then hold. The SRAM buffers stay as placed.
+if {$count} {
+  set_dont_touch [get_cells $buffers]
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+repair_hold 0.03
+if {$count} {
+  unset_dont_touch [get_cells $buffers]
+}
+set added 0
+set resized 0
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    dict set moving $name 1
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set moving $name 1
+  }
+}
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+puts "setup and hold repair: $added cells added (SRAM buffers included), $resized resized, $removed removed"
+
+# Only new and resized cells move: every other cell is held while the rows are legalised
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getName] ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -109,12 +165,18 @@ foreach inst $held {
 }
 check_placement -verbose
 
-foreach name $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set after [net_shapes]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
 }
+puts "nets routed again: $rerouted"
 global_route -end_incremental
 detailed_route -output_drc $reports/6_drop_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
@@ -137,6 +199,8 @@ puts $out "SRAM input nets over $threshold ns buffered at their driver: $count"
 foreach line $lines {
   puts $out "  $line"
 }
+puts $out "setup and hold repair: $added cells added (SRAM buffers included), $resized resized, $removed removed"
+puts $out "nets routed again $rerouted"
 puts $out "router violations [drt::detailed_route_num_drvs]"
 puts $out "antenna nets $antenna_nets"
 close $out

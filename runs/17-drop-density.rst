@@ -48,3 +48,45 @@ which the tree stage's repair has to take back. The drop therefore places with t
 change (``eco/drop_place.tcl``, commit 38ef92d). The base's placement stage reads the same inputs as before, so
 the base is not placed again. The placement of ``make drop-flow`` at 38ef92d (run drop4) is the same database,
 byte for byte, as the trial's.
+
+Layout of drop4
+---------------
+
+drop4 is ``make drop-flow`` at 38ef92d in a worktree whose build folder held eco-base3, as for drop3, so only the
+drop's stages ran. Its placement is the trial's above. Stage by stage, against drop3 (flow timing, ``clk_core``
+setup at the slow corner and hold at the fast corner, in ns):
+
+==============  ======================  ======================  ==================
+stage           drop3                   drop4                   drop4 cells, util.
+==============  ======================  ======================  ==================
+placement       -0.448                  -0.624                  52,539, 48.5%
+clock tree      +0.011 / +0.073         +0.039 / -0.134         59,788, 56.2%
+global route    -0.146 / +0.080         -0.500 / +0.041
+detailed route  +0.016 / -0.006         -0.721 / +0.021
+flow's ECO      +0.166 / +0.022         -0.207 / +0.053         60,771, 57.0%
+drop's ECO      +0.166 / +0.022         +0.094 / +0.053         60,774, 57.0%
+==============  ======================  ======================  ==================
+
+The spread placement costs wire on the count read of the persistence unit (``u_persist.access_addr_reg[8]`` to
+``u_persist.count_rdata_reg[12]``), whose address reaches the eight banks through a chain of eight buffers, three
+of them buf_1. The final stage and the flow's ECO repair setup without buffering and left that path at -0.207 ns::
+
+    0.28    4.80 ^ fanout28859/X (sg13g2_buf_1)
+    0.22    5.02 ^ fanout28858/X (sg13g2_buf_1)
+    0.24    5.25 ^ fanout28857/X (sg13g2_buf_1)
+    ...
+   -0.21   slack (VIOLATED)
+
+The drop's ECO (``eco/drop_eco.tcl``) now repairs setup on the extracted parasitics with buffering allowed, and
+hold after it, legalizes only the cells that it adds or resizes, and routes again the nets whose pins changed or
+moved. On drop4 it resized three cells and took setup to +0.094 ns. The first trial of that ECO read the
+constraints before the parasitics, as the flow's ECO does, and so computed the port budgets from a clock tree
+without wires: it saw 0.200 ns of hold miss on ``m_spec_tvalid`` and ``m_spec_tdata`` that the final timing does
+not have, and put 70 hold buffers on them. The ECO now reads the constraints after the parasitics, as the final
+timing does, and then starts from the same figures as the final timing.
+
+Still open on drop4: shift hold at the fast corner is -0.176 ns (slow -0.011 ns) from ``scan_in[6]`` to the first
+register of chain 6, ``u_persist.gen_bank[0].u_bank.addr_s7_reg[7]/SCD``, whose clock comes 0.49 ns after the
+port's reference register through a far leaf buffer. The flow gives each scan input one fixed delay cell, and
+neither the flow nor the drop's ECO repairs hold in shift mode. drop4 has no sign-off run, and its utilization is
+0.2 points above drop3's.
