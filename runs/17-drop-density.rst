@@ -61,8 +61,9 @@ stage           drop3                   drop4                   drop4 cells, uti
 ==============  ======================  ======================  ==================
 placement       -0.448                  -0.624                  52,539, 48.5%
 clock tree      +0.011 / +0.073         +0.039 / -0.134         59,788, 56.2%
-global route    -0.146 / +0.080         -0.500 / +0.041
-detailed route  +0.016 / -0.006         -0.721 / +0.021
+global route    -0.146 / +0.080         -0.500 / +0.041         60,275, 56.6%
+detailed route  +0.016 / -0.006         -0.721 / +0.021         60,335, 56.6%
+final repair    -0.833 / +0.007         -0.735 / -0.027         60,653, 56.9%
 flow's ECO      +0.166 / +0.022         -0.207 / +0.053         60,771, 57.0%
 drop's ECO      +0.166 / +0.022         +0.094 / +0.053         60,774, 57.0%
 ==============  ======================  ======================  ==================
@@ -79,7 +80,8 @@ of them buf_1. The final stage and the flow's ECO repair setup without buffering
 
 The drop's ECO (``eco/drop_eco.tcl``) now repairs setup on the extracted parasitics with buffering allowed, and
 hold after it, legalizes only the cells that it adds or resizes, and routes again the nets whose pins changed or
-moved. On drop4 it resized three cells and took setup to +0.094 ns. The first trial of that ECO read the
+moved. On drop4's flow database (run dropeco-drop4, the ECO of 30a9191) it resized three cells, buffered three
+SRAM inputs and routed 15 nets again, with no router violation and no antenna net, and took setup to +0.094 ns. The first trial of that ECO read the
 constraints before the parasitics, as the flow's ECO does, and so computed the port budgets from a clock tree
 without wires: it saw 0.200 ns of hold miss on ``m_spec_tvalid`` and ``m_spec_tdata`` that the final timing does
 not have, and put 70 hold buffers on them. The ECO now reads the constraints after the parasitics, as the final

@@ -62,3 +62,9 @@ run did not reach that stage.
    51, place-dens-pad, placement (one site of padding beside each scan flop), -0.413, -7.520, -, -, -, "883,615", Drop placement density
    52, place-dens-o05, placement (overflow 0.05; densest bin 71.9%), -0.624, -18.017, -, -, -, "883,729", Drop placement density
    53, place-dens-o03, placement (overflow 0.03; placer diverged), -, -, -, -, -, -, Drop placement density
+   54, cts-drop4, clock tree (placement of row 52), +0.039, 0.000, -0.134, -, -, "1,024,153", Drop placement density
+   55, grt-drop4, global routing, -0.500, -0.774, +0.041, 0, -, "1,031,432", Drop placement density
+   56, route-drop4, detailed routing, -0.721, -2.163, +0.021, 0, 0, "1,031,759", Drop placement density
+   57, eco-drop4, final repair and flow's ECO, -0.207, -0.255, +0.053, 0, 0, "1,038,771", Drop placement density
+   58, dropeco-drop4, drop's ECO with setup repair (shift hold -0.176 at the fast corner open), +0.094, 0.000, +0.053, 0, 0, "1,038,853", Drop placement density
+   59, release1, make signoff from an empty build folder: base to GDS and sign-off (drop part not finished), +0.303, 0.000, +0.039, 0, 0, "947,068", Release run release1

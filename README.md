@@ -1,4 +1,4 @@
-# Desman-RTSA, release 1.0
+# Desman-RTSA
 
 Desman-RTSA is the real-time spectrum and burst analyzer of a TDMA transmitter-tester chip. It takes complex
 baseband at 70 MS/s on an AXI4-Stream, computes a 256-point spectrum every 256 cycles of a 140 MHz clock, checks
@@ -17,49 +17,47 @@ south-east. The drop's layout (run drop3) is `runs/layout-drop.png`.
 
 ## Release 1.0
 
-This is version 1.0: both revisions with their layouts, sign-off runs, hand-off views (`make views`) and
-integration notes (Desman-RTSA integration notes). The RTL of the base is frozen, the drop's RTL, bench and
-constraints are patches in `eco/`, and the outline is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48
-um, die 2,252.16 x 1,428.84 um, 3,217,976 um2).
+Release 1.0 is to be the commit after which `make signoff`, from a clean checkout with an empty build folder,
+gives the verdicts below for both revisions, with the project's own scripts passing on both. The RTL of the base
+is frozen, the drop's RTL, bench and constraints are patches in `eco/`, and the outline is frozen at 4,608 sites
+by 366 rows (core 2,211.84 x 1,383.48 um, die 2,252.16 x 1,428.84 um, 3,217,976 um2). Version 1.0 is not yet
+marked, because the drop's part of that run is still open (below).
 
 | revision | verdict | layout run, built at commit | sign-off run at commit |
 |---|---|---|---|
-| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | eco-base3: `make signoff` from an empty build folder at b088c6e, final stage at b10c884 | 6523848 |
-| drop | **signed off**: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts pass (scan shift, four-state reset, trigger latency, layout figures, floorplan comparison), except the density bar of the placed drop (open) | drop3: `make drop-flow` from eco-base3's final database, flow at c86570b, the drop's ECO at c291899 | e63cb7c |
+| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | release1: `make signoff` from an empty build folder at 38ef92d, the same databases as eco-base3 | 38ef92d (release1) |
+| drop | **signed off** as drop3: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts pass, except the density bar of the placed drop (open) | drop3: `make drop-flow` from eco-base3's final database, flow at c86570b, the drop's ECO at c291899 | e63cb7c |
 
-The base: eco-base3's own sign-off in `make signoff` ended `SIGNOFF FAIL` with 27 checks passed, only because
-three rows of `signoff/pending` no longer had anything under them; 6523848 removed them and committed the recorded
-figures, and the second sign-off of the same layout passed (record "Base sign-off run base3").
+The base: release1 (record "Release run release1") built the base from the RTL in 2 hours 48 minutes and signed
+it off in 52 minutes: `SIGNOFF PASS desman_rtsa-base` with 30 checks passed (excerpt `runs/release1-signoff.txt`),
+and scan shift, four-state reset, trigger latency (6 cycles) and layout figures (52.0%) pass. Every database of
+release1 is the same, byte for byte, as eco-base3's, which was signed off before at 6523848 (record "Base sign-off
+run base3"); the GDS differs only in its time stamps.
 
-The drop: drop3 was started by `make drop-flow` in a worktree whose build folder held eco-base3, so only the
-drop's stages ran. Two faults showed in its final reports and were fixed before its sign-off (record "Drop run
-drop3"): shift hold into the channel-power settings, which the base's shift constraints did not name (the drop now
-has its own, `eco/drop-constraints.patch`), and three SRAM data nets that the flow's ECO had hung on hold delay
-cells 340 to 460 um away (1.23 ns of slew; the drop's own ECO stage, `eco/drop_eco.tcl`, buffers them at their
-driver). Its figures were recorded (`signoff run --record`, commit e63cb7c) before its whole sign-off run.
-Its whole sign-off run in `make drop-signoff` (commit e63cb7c) ended `SIGNOFF PASS desman_rtsa-drop` with 31
-checks passed (excerpt `runs/drop3-signoff.txt`). Of the project's own steps there, the floorplan comparison
-(outline, 192 pins and 16 macros identical to eco-base3), scan shift, four-state reset, trigger latency (6 cycles) and layout figures (56.8%) pass; the floorplan check of the
-placed drop fails on its density bar (72.8% against 72%), a listed miss, so `make drop-signoff`, and with it
-`make signoff`, ends with that one step failed.
+The drop: drop3 was built by `make drop-flow` in a worktree whose build folder held eco-base3, and signed off by
+`make drop-signoff` at e63cb7c (`SIGNOFF PASS desman_rtsa-drop`, 31 checks, excerpt `runs/drop3-signoff.txt`,
+record "Drop run drop3"). Its floorplan comparison (outline, 192 pins and 16 macros identical to eco-base3), scan
+shift, four-state reset, trigger latency and layout figures (56.8%) pass, and its placed design misses the density
+bar (72.8% against 72%). Since then the drop's placement takes global placement on to 5% overflow (38ef92d), which
+meets the bar (71.9%), and the drop's ECO repairs setup with buffering (30a9191). The layout that these give,
+drop4 (record "Drop placement density"), meets setup (+0.094 ns in the flow's timing) but not hold in shift mode
+(-0.176 ns at the fast corner, from `scan_in[6]` to the first register of chain 6), and has no sign-off run. The
+drop's part of release1 had not finished at this commit. So `make signoff` at this commit is expected to end
+with the drop's sign-off failing on that hold path, and the drop's verdict above is drop3's.
 
 What is open stands in `signoff/pending`, each row with its figure:
 
 - `drop_size`: 45,185 cells synthesized against the corrected planned size of about 44,000; 1,035,400 um2 of cells
-  routed, 56.8% of the outline against the drop's budget of 56.0% (1,020,200 um2).
-- `drop_density`: the drop's placed design reaches 72.8% in one main-region bin against the 72% bar of design
-  review DR4 (`make drop-checks` fails on it); its routing showed no overflow and no marker.
-
-Not repeated: a whole `make signoff` from an empty build folder for both revisions in one run (base to GDS, its
-sign-off, the drop to GDS and its sign-off: about nine hours on this machine). Each revision's layout was built
-by make from committed files as described above, and commits after them change no input of the base's flow, nor
-of the drop's flow and ECO.
+  routed in drop3, 56.8% of the outline against the drop's budget of 56.0% (1,020,200 um2); drop4 57.0%.
+- `drop_density`: drop3's placed design reaches 72.8% in one main-region bin against the 72% bar of design review
+  DR4 (`make drop-checks` fails on it); the placement of 38ef92d gives 71.9%, in drop4, which is not signed off.
+- Shift hold of drop4 (above), not a row of `signoff/pending` because no sign-off run has judged it yet.
 
 Figures name the run in `runs/` that gave them.
 
 ## Targets and results
 
-| target | required | base (eco-base3) | drop (drop3) |
+| target | required | base (release1, the same layout as eco-base3) | drop (drop3) |
 |---|---|---|---|
 | clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.303 ns (sign-off; func slow, typical, fast +0.303, +1.609, +2.233 ns; shift +23.07 ns) | +0.282 ns (sign-off; func slow, typical, fast +0.282, +1.719, +2.299 ns; shift +22.61 ns) |
 | hold | >= 0 with 50 ps uncertainty | +0.039 ns at the fast corner (func and shift; slow +0.179, typical +0.133 ns func, +0.105 ns shift) | +0.026 ns at the fast corner (func and shift; slow +0.112, typical +0.074 ns) |
@@ -67,13 +65,13 @@ Figures name the run in `runs/` that gave them.
 | clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 68.65 ps, 0 of 7,091 pins over | latency 2.522 ns, skew over all registers 1.085 ns; sink slew 65.52 ps, 0 of 7,812 pins over (sign-off) |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over (sign-off, both modes, three corners) | no pin over (sign-off, both modes, three corners) |
 | scan shift | 20 MHz, eight chains | eight chains of 886 to 887 flops, shift simulation passes | eight chains of 976 to 977 flops, shift simulation passes |
-| FFT output to trigger pin | at most 7 cycles | 6 cycles (trigger latency simulation of the final netlist, eco-base3) | 6 cycles (trigger latency simulation of the final netlist, drop3) |
+| FFT output to trigger pin | at most 7 cycles | 6 cycles (trigger latency simulation of the final netlist, release1) | 6 cycles (trigger latency simulation of the final netlist, drop3) |
 | throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | `spectrum_cycles` 256 |
 | static IR drop | 3% per rail | 0.146% (VSS), 0.117% (VDD) with chip straps every 100 um as sources | 0.111% (VDD), 0.085% (VSS) with the same sources |
-| utilization | 52% (base) and near 56% (drop) in the frozen outline | 52.0% (layout figures, eco-base3) | 56.8% (layout figures, drop3; open against the 56% budget, `drop_size`) |
+| utilization | 52% (base) and near 56% (drop) in the frozen outline | 52.0% (layout figures, release1) | 56.8% (layout figures, drop3; open against the 56% budget, `drop_size`) |
 | size | corrected planned size about 41,700 cells (base), about 44,000 (drop) | 41,671 cells synthesized flat | 45,185 cells synthesized flat (open, `drop_size`) |
 | die area | at most 3,218,000 um2 | 3,217,976 um2 | 3,217,976 um2, outline, pins and macros identical (floorplan comparison) |
-| placed density | no main-region bin above 72% (design review DR4) | 67.2% (placed, as `make ci` builds it) | 72.8% (open, `drop_density`) |
+| placed density | no main-region bin above 72% (design review DR4) | 67.2% (placed, as `make ci` builds it) | 72.8% (open, `drop_density`; 71.9% with the placement of 38ef92d, run drop4) |
 | routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | overflow 0, 0 router violations, 0 antenna nets |
 | DRC, LVS | clean | clean, 862 rules (SRAMs as black boxes in LVS) | clean, 862 rules (SRAMs as black boxes in LVS) |
 | power | reported | 40.3 mW on the workload | 40.9 mW on the workload |
@@ -85,7 +83,7 @@ Figures name the run in `runs/` that gave them.
 Four scripts of our own run beside sign-off in `make sims` and `make signoff`. The simulations take a netlist or an
 OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault` option plants a bad input, and the
 check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-sdc, are in the run
-record "Own checks on the clock-tree database" in `runs/`. On the final database eco-base3 all four pass: scan shift
+record "Own checks on the clock-tree database" in `runs/`. On the final database of release1 (the same as eco-base3's) all four pass: scan shift
 through 8 chains of 886 to 887 flops, no unknown control output after reset, trigger latency 6 cycles, and the
 layout figures (utilization 52.0%, inside 52% +-2). On the drop's final database drop3 all four pass too (8 chains of 976 to 977 flops, trigger latency 6
 cycles, utilization 56.8%), and `make drop-checks` fails on the placed drop's density bar (72.8% against 72%). `scripts/compare_floorplans.tcl` compares the outline, rows,
