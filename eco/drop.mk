@@ -68,8 +68,9 @@ drop-flow: $(DROP_DESIGN) $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory drop-eco
 
 # The drop's own ECO on the flow's final database (eco/drop_eco.tcl: SRAM inputs that a cell drives over a long
-# new wire), in a folder of its own, with the extraction, both modes' timing (the shift constraints of the drop),
-# the stream-out and the picture of its result. Its result is the drop's final layout.
+# new wire, setup and hold in func mode, then hold in shift mode on its own extracted result), in a folder of its
+# own, with the extraction, both modes' timing (the shift constraints of the drop), the stream-out and the picture
+# of its result. Its result is the drop's final layout.
 DROP_ECO := $(DROP)/eco
 DROP_ECO_LOG := $(DROP_ECO)/logs
 DROP_ECO_ENV := env BUILD_DIR=$(DROP_ECO)
@@ -84,10 +85,16 @@ $(DROP_ECO)/stamps/eco.digest: FORCE
 
 $(DROP_ECO)/6_final.odb: $(DROP_BUILD)/6_final.odb $(DROP_ECO)/stamps/eco.digest
 	@mkdir -p $(DROP_ECO_LOG)
-	$(call DROP_ECO_TIME,eco) $(DROP_ECO_ENV) ECO_FROM=$(DROP_BUILD) ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
+	$(call DROP_ECO_TIME,eco) $(DROP_ECO_ENV) ECO_FROM=$(DROP_BUILD) ECO_SDC=$(FLOW_SDC) \
+	  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco.log eco/drop_eco.tcl > $(DROP_ECO_LOG)/eco.out
 	$(call DROP_ECO_TIME,extract) $(DROP_ECO_ENV) EXTRACT_STAGE=6_final \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/extract.log flow/extract.tcl > $(DROP_ECO_LOG)/extract.out
+	$(call DROP_ECO_TIME,eco_shift) $(DROP_ECO_ENV) ECO_FROM=$(DROP_ECO) ECO_SDC=$(DROP_SHIFT_SDC) \
+	  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco_shift.log eco/drop_eco.tcl > $(DROP_ECO_LOG)/eco_shift.out
+	$(call DROP_ECO_TIME,extract_shift) $(DROP_ECO_ENV) EXTRACT_STAGE=6_final \
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/extract_shift.log flow/extract.tcl > $(DROP_ECO_LOG)/extract_shift.out
 	$(call DROP_ECO_TIME,final_func) $(DROP_ECO_ENV) TIMING_SDC=$(FLOW_SDC) \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/final_func.log flow/final_timing.tcl > $(DROP_ECO_LOG)/final_func.out
 	$(call DROP_ECO_TIME,final_shift) $(DROP_ECO_ENV) TIMING_SDC=$(DROP_SHIFT_SDC) \

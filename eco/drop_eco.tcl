@@ -12,9 +12,15 @@
 # the access address. Here setup is repaired with buffering as well, and hold again after it. The new and resized
 # cells are legalised with every other cell held, and the nets whose pins changed or moved are routed again.
 #
-# BUILD_DIR is the ECO's own folder; ECO_FROM is the flow's build folder, whose 6_final database and SPEF it reads.
+# Neither the flow nor the functional pass repairs hold in shift mode, where drop4's first scan register of chain 6
+# missed hold from scan_in[6] by 0.176 ns at the fast corner. So the stage runs twice: in func mode as above, then,
+# after an extraction, in shift mode for hold alone.
+#
+# BUILD_DIR is the ECO's own folder; ECO_FROM is the folder whose 6_final database and SPEF it reads (the flow's
+# for the functional pass, its own for the shift pass); ECO_SDC names the mode's constraints.
 source flow/setup.tcl
 set from $::env(ECO_FROM)
+set mode [file rootname [file tail $::env(ECO_SDC)]]
 set_thread_count 8
 
 # The port budgets follow the clock tree's latency, which the constraints take from the timing when they are read,
@@ -28,7 +34,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $from/6_final_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -52,12 +58,12 @@ proc net_shapes {} {
   return $shapes
 }
 
-report_stage 6_drop_eco_before
+report_stage 6_drop_eco_${mode}_before
 
 # Nets with an SRAM input over the threshold at any corner, on the extracted parasitics
 set slow_nets {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {$mode ne "func" || ![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -118,7 +124,7 @@ foreach line $lines {
 # The new buffers (insert_buffer appends a number to the names given)
 set buffers {}
 foreach inst [$block getInsts] {
-  if {[string match drop_eco_buffer_* [$inst getName]]} {
+  if {[string match drop_eco_buffer_* [$inst getName]] && ![dict exists $masters [$inst getName]]} {
     lappend buffers [$inst getName]
   }
 }
@@ -130,7 +136,9 @@ if {[llength $buffers] != $count} {
 if {$count} {
   set_dont_touch [get_cells $buffers]
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+}
 repair_hold 0.03
 if {$count} {
   unset_dont_touch [get_cells $buffers]
@@ -178,14 +186,14 @@ dict for {name pins} $after {
 }
 puts "nets routed again: $rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/6_drop_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/6_drop_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
 while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $reports/6_drop_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/6_drop_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }
-set antenna_nets [check_antennas -report_file $reports/6_drop_eco_antennas.txt]
+set antenna_nets [check_antennas -report_file $reports/6_drop_eco_${mode}_antennas.txt]
 step_done drop_eco
 
 filler_placement $fill_cells
@@ -194,7 +202,7 @@ global_connect
 save_stage 6_final
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
-set out [open $reports/6_drop_eco.txt w]
+set out [open $reports/6_drop_eco_${mode}.txt w]
 puts $out "SRAM input nets over $threshold ns buffered at their driver: $count"
 foreach line $lines {
   puts $out "  $line"

@@ -87,8 +87,20 @@ without wires: it saw 0.200 ns of hold miss on ``m_spec_tvalid`` and ``m_spec_td
 not have, and put 70 hold buffers on them. The ECO now reads the constraints after the parasitics, as the final
 timing does, and then starts from the same figures as the final timing.
 
-Still open on drop4: shift hold at the fast corner is -0.176 ns (slow -0.011 ns) from ``scan_in[6]`` to the first
+drop4 then missed shift hold at the fast corner by 0.176 ns (slow 0.011 ns) from ``scan_in[6]`` to the first
 register of chain 6, ``u_persist.gen_bank[0].u_bank.addr_s7_reg[7]/SCD``, whose clock comes 0.49 ns after the
 port's reference register through a far leaf buffer. The flow gives each scan input one fixed delay cell, and
-neither the flow nor the drop's ECO repairs hold in shift mode. drop4 has no sign-off run, and its utilization is
-0.2 points above drop3's.
+neither the flow nor the functional pass repairs hold in shift mode. The drop's ECO therefore runs a second
+pass, in shift mode with the drop's shift constraints, on its own extracted result, for hold alone. On drop4 it
+found that one endpoint, added two delay cells and routed four nets again, with no router violation and no antenna
+net. After the second extraction the flow's final timing reads:
+
+==========================  ====================  ====================
+drop4 after the drop's ECO  slow                  fast
+==========================  ====================  ====================
+func setup / hold           +0.094 / +0.043       +2.208 / +0.053
+shift setup / hold          +22.877 / +0.043      +23.258 / +0.053
+==========================  ====================  ====================
+
+That shift pass was run by hand, with the committed script and the recipe's settings, on a copy of the
+functional pass's result. drop4 has 60,776 cells at 57.0%, 0.2 points above drop3, and no sign-off run yet.

@@ -39,11 +39,11 @@ The drop: drop3 was built by `make drop-flow` in a worktree whose build folder h
 record "Drop run drop3"). Its floorplan comparison (outline, 192 pins and 16 macros identical to eco-base3), scan
 shift, four-state reset, trigger latency and layout figures (56.8%) pass, and its placed design misses the density
 bar (72.8% against 72%). Since then the drop's placement takes global placement on to 5% overflow (38ef92d), which
-meets the bar (71.9%), and the drop's ECO repairs setup with buffering (30a9191). The layout that these give,
-drop4 (record "Drop placement density"), meets setup (+0.094 ns in the flow's timing) but not hold in shift mode
-(-0.176 ns at the fast corner, from `scan_in[6]` to the first register of chain 6), and has no sign-off run. The
-drop's part of release1 had not finished at this commit. So `make signoff` at this commit is expected to end
-with the drop's sign-off failing on that hold path, and the drop's verdict above is drop3's.
+meets the bar (71.9%), the drop's ECO repairs setup with buffering (30a9191), and a second pass of it repairs
+hold in shift mode. The layout that these give, drop4 (record "Drop placement density"), meets setup and hold in
+both modes in the flow's final timing (func setup +0.094 ns at the slow corner, hold +0.043 ns slow and +0.053 ns
+fast in both modes), but has no sign-off run yet, and the drop's part of release1 had not finished at this
+commit. The drop's verdict above is therefore drop3's, and `make signoff` at this commit has not yet given one.
 
 What is open stands in `signoff/pending`, each row with its figure:
 
@@ -51,7 +51,7 @@ What is open stands in `signoff/pending`, each row with its figure:
   routed in drop3, 56.8% of the outline against the drop's budget of 56.0% (1,020,200 um2); drop4 57.0%.
 - `drop_density`: drop3's placed design reaches 72.8% in one main-region bin against the 72% bar of design review
   DR4 (`make drop-checks` fails on it); the placement of 38ef92d gives 71.9%, in drop4, which is not signed off.
-- Shift hold of drop4 (above), not a row of `signoff/pending` because no sign-off run has judged it yet.
+- drop4 itself: no sign-off run yet (above).
 
 Figures name the run in `runs/` that gave them.
 
