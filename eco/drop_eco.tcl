@@ -4,8 +4,9 @@
 # The flow's last ECO repairs hold after its edits, and its hold cells are new nets, which have no extracted
 # parasitics in that session. In drop3 it hung data inputs of capture buffers 2 and 3 on hold delay cells
 # (sg13g2_dlygate4sd2_1) 340 to 460 um away, which the extraction after the ECO then read at up to 1.23 ns of slew
-# against the SRAM pins' 0.595 ns. This stage reads the extracted final database, gives every such net a buf_8
-# beside its driver, so that the driver keeps its short wire and the buffer drives the long one.
+# against the SRAM pins' 0.595 ns. This stage reads the extracted final database, gives every such net, and every
+# net over a slew limit, a buf_8 beside its driver, so that the driver keeps its short wire and the buffer drives
+# the long one.
 #
 # The flow's final stage and ECO repair setup without buffering. In drop4 (placed at 5% overflow) that left the
 # count read of the persistence unit 0.21 ns short at the slow corner, behind a chain of eight small buffers on
@@ -80,6 +81,27 @@ foreach inst [$block getInsts] {
       dict lappend slow_nets [$net getName] [format "%s %.3f" [get_full_name $pin] $slew]
     }
   }
+}
+
+# Nets with any pin over its slew limit. The flow's ECO sizes the cells of the nets that it splits without their
+# parasitics, and in drop4 it left a buf_1 (fanout28860) driving eight loads at 2.96 ns against 2.51 ns.
+if {$mode eq "func"} {
+  report_check_types -max_slew -violators > $reports/6_drop_eco_slew.txt
+  set handle [open $reports/6_drop_eco_slew.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> name slew]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]]} {
+      dict lappend slow_nets [$net getName] "$name $slew"
+    }
+  }
+  close $handle
 }
 
 remove_fillers

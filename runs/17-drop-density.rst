@@ -104,3 +104,12 @@ shift setup / hold          +22.877 / +0.043      +23.258 / +0.053
 
 That shift pass was run by hand, with the committed script and the recipe's settings, on a copy of the
 functional pass's result. drop4 has 60,776 cells at 57.0%, 0.2 points above drop3, and no sign-off run yet.
+
+``make drop-eco`` at 70c2649 (in drop4's worktree) then gave the same figures and 60,776 cells, but its final
+timing also lists ten pins over their slew limit, on one net: ``fanout28860`` (buf_1), which the flow's ECO had put
+in while splitting a net without its parasitics, drives eight loads at 2.96 ns against the Liberty limit of
+2.51 ns. The functional pass now also gives every net with a pin over its slew limit a buf_8 beside its driver.
+Run by hand with the committed script on drop4's flow database (functional pass, extraction and functional timing
+only), it buffered that net with the three SRAM nets and routed 17 nets again, with no router violation and no
+antenna net left after one round of antenna repair. The functional timing then lists no pin over a limit, with
+setup +0.102 ns at the slow corner and hold +0.043 and +0.053 ns. The shift pass was not repeated after it.

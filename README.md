@@ -42,7 +42,8 @@ bar (72.8% against 72%). Since then the drop's placement takes global placement 
 meets the bar (71.9%), the drop's ECO repairs setup with buffering (30a9191), and a second pass of it repairs
 hold in shift mode. The layout that these give, drop4 (record "Drop placement density"), meets setup and hold in
 both modes in the flow's final timing (func setup +0.094 ns at the slow corner, hold +0.043 ns slow and +0.053 ns
-fast in both modes), but has no sign-off run yet, and the drop's part of release1 had not finished at this
+fast in both modes; the last change, which buffers one net over its slew limit, was run for the functional pass
+only), but has no sign-off run yet, and the drop's part of release1 had not finished at this
 commit. The drop's verdict above is therefore drop3's, and `make signoff` at this commit has not yet given one.
 
 What is open stands in `signoff/pending`, each row with its figure:
