@@ -68,3 +68,5 @@ run did not reach that stage.
    57, eco-drop4, final repair and flow's ECO, -0.207, -0.255, +0.053, 0, 0, "1,038,771", Drop placement density
    58, dropeco-drop4, drop's ECO with setup repair (shift hold -0.176 at the fast corner open), +0.094, 0.000, +0.053, 0, 0, "1,038,853", Drop placement density
    59, release1, make signoff from an empty build folder: base to GDS and sign-off (drop part not finished), +0.303, 0.000, +0.039, 0, 0, "947,068", Release run release1
+   60, release2, make signoff from an empty build folder on a machine with no earlier build: base to GDS and sign-off, +0.303, 0.000, +0.039, 0, 0, "947,068", Release run release2
+   61, dropeco-release2, drop's ECO in both modes (release2; drop sign-off not finished), +0.102, 0.000, +0.053, 0, 0, "1,038,927", Release run release2

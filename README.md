@@ -25,14 +25,18 @@ marked, because the drop's part of that run is still open (below).
 
 | revision | verdict | layout run, built at commit | sign-off run at commit |
 |---|---|---|---|
-| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | release1: `make signoff` from an empty build folder at 38ef92d, the same databases as eco-base3 | 38ef92d (release1) |
+| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | release1: `make signoff` from an empty build folder at 38ef92d, the same databases as eco-base3; release2: the same at 9d1e547 on a machine with no earlier build, the same figures | 38ef92d (release1), 9d1e547 (release2) |
 | drop | **signed off** as drop3: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts pass, except the density bar of the placed drop (open) | drop3: `make drop-flow` from eco-base3's final database, flow at c86570b, the drop's ECO at c291899 | e63cb7c |
 
 The base: release1 (record "Release run release1") built the base from the RTL in 2 hours 48 minutes and signed
 it off in 52 minutes: `SIGNOFF PASS desman_rtsa-base` with 30 checks passed (excerpt `runs/release1-signoff.txt`),
 and scan shift, four-state reset, trigger latency (6 cycles) and layout figures (52.0%) pass. Every database of
 release1 is the same, byte for byte, as eco-base3's, which was signed off before at 6523848 (record "Base sign-off
-run base3"); the GDS differs only in its time stamps.
+run base3"); the GDS differs only in its time stamps. release2 (record "Release run release2") repeated
+`make signoff` at 9d1e547 from an empty build folder on a machine that held no earlier build: the base took 2
+hours 16 minutes to GDS and 55 minutes to sign off, with the same verdict, 30 checks, the record check's 16
+figures unchanged and the own scripts' lines unchanged (excerpt `runs/release2-signoff.txt`); its hand-off views
+pass their check.
 
 The drop: drop3 was built by `make drop-flow` in a worktree whose build folder held eco-base3, and signed off by
 `make drop-signoff` at e63cb7c (`SIGNOFF PASS desman_rtsa-drop`, 31 checks, excerpt `runs/drop3-signoff.txt`,
@@ -43,16 +47,29 @@ meets the bar (71.9%), the drop's ECO repairs setup with buffering (30a9191), an
 hold in shift mode. The layout that these give, drop4 (record "Drop placement density"), meets setup and hold in
 both modes in the flow's final timing (func setup +0.094 ns at the slow corner, hold +0.043 ns slow and +0.053 ns
 fast in both modes; the last change, which buffers one net over its slew limit, was run for the functional pass
-only), but has no sign-off run yet, and the drop's part of release1 had not finished at this
-commit. The drop's verdict above is therefore drop3's, and `make signoff` at this commit has not yet given one.
+only), but has no sign-off run yet, and the drop's part of release1 had not finished.
 
-What is open stands in `signoff/pending`, each row with its figure:
+release2 (`make signoff` at 9d1e547, record "Release run release2") laid the drop out again from its own base and
+gave drop4's figures stage by stage, then ran the drop's ECO in both modes for the first time: final timing (the
+flow's, on the extracted layout) setup +0.102 ns at the slow corner, hold +0.043 ns slow and +0.053 ns fast in
+func and in shift, no pin over a slew, capacitance or fanout limit, 60,781 cells, 57.0%. Its floorplan comparison
+passes (outline, 192 pins and 16 macros identical) and so does the density bar (71.9% against 72%). The drop's
+sign-off run of release2 had not ended at this commit: the whole `make signoff` from an empty build folder takes
+7 to 8 hours (below), and `make signoff` in the same build folder goes on from the first stage that is not
+current. The drop's verdict above is
+therefore still drop3's, and `make signoff` at this commit has not yet given one for the drop.
+
+What is open: the rows of `signoff/pending`, each with its figure, then the items that have no row there:
 
 - `drop_size`: 45,185 cells synthesized against the corrected planned size of about 44,000; 1,035,400 um2 of cells
   routed in drop3, 56.8% of the outline against the drop's budget of 56.0% (1,020,200 um2); drop4 57.0%.
 - `drop_density`: drop3's placed design reaches 72.8% in one main-region bin against the 72% bar of design review
-  DR4 (`make drop-checks` fails on it); the placement of 38ef92d gives 71.9%, in drop4, which is not signed off.
-- drop4 itself: no sign-off run yet (above).
+  DR4 (`make drop-checks` fails on it); the placement of 38ef92d gives 71.9%, in drop4 and in release2's drop,
+  whose check passes, but neither layout is signed off yet.
+- The drop's layout of 9d1e547 (release2): its sign-off run had not ended at this commit (above).
+- A probe of the base's GDS with a stricter reading of the kit's antenna rule (only explicit diodes protect a
+  gate) finds three SRAM input nets at cumulative ratios of 204 to 210 against 200; sign-off's antenna check
+  passes them, and the frozen base was not changed (record "Release run release2").
 
 Figures name the run in `runs/` that gave them.
 
@@ -143,5 +160,8 @@ from the one whose inputs changed.
 
 The flow's last stage, after detailed routing, repairs on extracted parasitics and reroutes the nets it touched
 (`flow/final.tcl`), and then runs an ECO on the extracted final database (`flow/eco_final.tcl`) for the SRAM pins,
-slow clock nets and the port registers' clocks. From an empty build folder the base takes three to four hours to
-GDS on this machine (stage times in the run records), and a whole sign-off run about an hour.
+slow clock nets and the port registers' clocks. From an empty build folder the base takes 2 hours 16 minutes
+(release2) to 2 hours 48 minutes (release1) to GDS on this machine (stage times in the run records), and a whole
+sign-off run about an hour. The drop's flow starts from the base's final database and takes 2.7 (release2) to 3.5
+hours (drop3) more, its ECO about 25 minutes and its sign-off about 1.6 hours, so `make signoff` from an empty
+build folder takes 7 to 8 hours; interrupted, it goes on from the first stage whose inputs are not current.
