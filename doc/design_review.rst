@@ -38,7 +38,8 @@ by their ``+test=`` argument.
      - high
      - One open main region above the macro blocks (about 55% base, 61% with the extension).
      - flow ``make place``: region utilization and density map; ``make drop-checks`` repeats both on the drop's placed
-       design (run drop3: main region 56.8%, peak bin 72.8% against the 72% bar, open as ``drop_density``)
+       design (run drop3: main region 56.8%, peak bin 72.8% against the 72% bar; since global placement runs on to
+       5% overflow, runs drop4 and release2: main region 56.8%, peak bin 71.9%, passing in ``make signoff``)
    * - DR5
      - The skid FIFO never drains at full load, so a stall shifted every later beat against the fixed trigger latency.
      - medium

@@ -140,4 +140,5 @@ By the plan's rates the rebuilt drop still exceeds its 74,100 um2 by about 13,30
 the main miss, and the adders that the flow's synthesis maps for speed are most of it. The flat drop netlist holds
 45,201 cells (46,521 at first synthesis) against the corrected planned size of about 44,000. The layout gives the
 real figure: the drop's run drop3 ends at 1,035,400 um2 of cells, 56.8% of the frozen outline, 15,200 um2 over the
-budget of 1,020,200 um2 (sign-off counts 45,185 synthesized cells).
+budget of 1,020,200 um2 (sign-off counts 45,185 synthesized cells), and the signed-off drop of release 1.0 (run
+release2) at 1,038,927 um2, 57.0%, 18,700 um2 over.

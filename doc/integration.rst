@@ -8,7 +8,9 @@ interface, and the floorplan and clock trees in Desman-RTSA floorplan and clocki
 
 Every figure below is read from the routed final database of a revision by ``make views`` (the figures and views
 reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. The base revision's figures come from run
-eco-base3 and the drop revision's from run drop3 (its final layout after its own ECO, ``build/drop/eco``). The
+eco-base3, whose databases the release runs release1 and release2 rebuilt with the same figures, and the drop
+revision's from run release2 (its final layout after its own ECO, ``build/drop/eco``, laid out by ``make signoff``
+at 9d1e547). The
 drop adds no port, and the floorplan comparison (``make drop-compare``) found its outline, rows, pins and macros
 identical to the base's, so "same" in a drop column means equal to the base's figure.
 
@@ -16,7 +18,7 @@ Outline and pins
 ----------------
 
 ================================  ========================  ================
-item                              base (eco-base3)          drop (drop3)
+item                              base (eco-base3)          drop (release2)
 ================================  ========================  ================
 die                               2,252.16 x 1,428.84 um    same
 core, inside the die              2,211.84 x 1,383.48 um    same
@@ -89,21 +91,21 @@ hclk      typical   0.302  0.283  0.321  0.311 / 0.327
 hclk      fast      0.206  0.193  0.220  0.210 / 0.221
 ========  ========  =====  =====  =====  =========================
 
-The drop revision (run drop3) has its own tree, built by the same flow on its own placement:
+The drop revision (run release2) has its own tree, built by the same flow on its own placement:
 
 ========  ========  =====  =====  =====  =========================
 clock     corner    mean   early  late   model tree path min / max
 ========  ========  =====  =====  =====  =========================
-clk_core  slow      2.342  2.205  2.478  1.720 / 3.112
-clk_core  typical   1.470  1.383  1.558  1.082 / 1.921
-clk_core  fast      0.984  0.923  1.045  0.722 / 1.271
-hclk      slow      0.328  0.305  0.349  0.297 / 0.463
-hclk      typical   0.209  0.193  0.223  0.187 / 0.294
-hclk      fast      0.141  0.130  0.151  0.124 / 0.198
+clk_core  slow      2.400  2.260  2.539  1.736 / 3.072
+clk_core  typical   1.502  1.412  1.592  1.089 / 1.957
+clk_core  fast      1.001  0.939  1.063  0.724 / 1.355
+hclk      slow      0.322  0.300  0.343  0.292 / 0.470
+hclk      typical   0.205  0.190  0.220  0.185 / 0.297
+hclk      fast      0.138  0.128  0.148  0.123 / 0.198
 ========  ========  =====  =====  =====  =========================
 
-A chip that takes both revisions balances each to its own figures: the drop's ``clk_core`` mean is 48 ps earlier
-and its ``hclk`` mean 151 ps earlier than the base's at the slow corner.
+A chip that takes both revisions balances each to its own figures: the drop's ``clk_core`` mean is 10 ps later
+and its ``hclk`` mean 157 ps earlier than the base's at the slow corner.
 
 All figures are in ns and are the same in both modes. The Liberty models also carry the clock tree path of their
 earliest and latest register (the last column), which is not the point to balance to. A clock tree tool that takes
@@ -156,17 +158,17 @@ delays use the early latency. For example, at the slow corner ``s_iq_tdata`` get
 delay of 3.9 - 2.529 = 1.371 ns (maximum) and -2.252 ns (minimum). A chip whose interface registers are off the
 balance point loses the difference from the budget.
 
-With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and drop3):
+With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and release2):
 
 ======  ========  =============  ===========  ==================  =================
 mode    corner    setup slack    hold slack   drop setup slack    drop hold slack
 ======  ========  =============  ===========  ==================  =================
-func    slow      +0.280         +0.132       +0.165              +0.073
-func    typical   +1.574         +0.103       +1.680              +0.069
-func    fast      +2.186         +0.014       +2.261              +0.022
-shift   slow      +23.076        +0.132       +22.619             +0.073
-shift   typical   +23.243        +0.070       +22.973             +0.069
-shift   fast      +23.329        +0.014       +23.172             +0.022
+func    slow      +0.280         +0.132       +0.102              +0.044
+func    typical   +1.574         +0.103       +1.619              +0.060
+func    fast      +2.186         +0.014       +2.223              +0.053
+shift   slow      +23.076        +0.132       +22.899             +0.044
+shift   typical   +23.243        +0.070       +23.133             +0.060
+shift   fast      +23.329        +0.014       +23.265             +0.053
 ======  ========  =============  ===========  ==================  =================
 
 Test
@@ -184,7 +186,7 @@ chain    flops    clk_core  hclk    lockup latch
 6, 7     886      886       0
 =======  =======  ========  ======  ===========================
 
-The drop's chains hold its 7,811 flip-flops (run drop3), on the same ports and with the same lockup latch:
+The drop's chains hold its 7,811 flip-flops (run release2), on the same ports and with the same lockup latch:
 
 ==========  =======  ========  ======  ===========================
 chain       flops    clk_core  hclk    lockup latch
@@ -242,10 +244,10 @@ What differs between the revisions
 The drop revision is the base with the channel-power unit (``rtsa_chanpower``, Desman-RTSA specification, Channel
 power) and its register decoding. Ports, pins, outline, macros, supply grid, clocks, resets, port budgets and test
 ports are the same. Software sees the differences below; the figures are from the sign-off runs and final databases
-of eco-base3 and drop3.
+of eco-base3 and release2.
 
 ==================================  ==============================  ======================================
-item                                base (eco-base3)                drop (drop3)
+item                                base (eco-base3)                drop (release2)
 ==================================  ==============================  ======================================
 registers 0x0100 to 0x01FF          every access answered ERROR     channel-power registers (Desman-RTSA
                                                                     interface, Channel-power registers);
@@ -253,14 +255,14 @@ registers 0x0100 to 0x01FF          every access answered ERROR     channel-powe
 interrupt sources on ``irq``        ``IRQ_STATUS & IRQ_ENABLE``     also ``CHAN_IRQ_STATUS &
                                                                     CHAN_IRQ_ENABLE`` (band limits, result)
 cells synthesized (flat)            41,671                          45,185
-cells placed, with tree and fill    55,715                          60,565
+cells placed, with tree and fill    55,715                          60,781
   aside
-standard-cell area                  947,068 um2                     1,035,400 um2
-utilization (specification's        52.0%                           56.8%
+standard-cell area                  947,068 um2                     1,038,927 um2
+utilization (specification's        52.0%                           57.0%
   definition)
 flip-flops in the scan chains       7,090                           7,811
-power on the workload               40.3 mW                         40.9 mW
-clk_core mean latency, slow         2.390 ns                        2.342 ns
+power on the workload               40.3 mW                         41.7 mW
+clk_core mean latency, slow         2.390 ns                        2.400 ns
 ==================================  ==============================  ======================================
 
 A chip that is built for one revision and takes the other keeps the same floorplan, pins and straps, but must read
@@ -306,14 +308,14 @@ netlist with the kit's libraries, reads the SPEF and the hand-off constraints of
 Liberty model in a session of its own. The check then compares, port by port, the model's setup, hold and
 clock-to-output with the block's own timing under the model's conditions (no derates, no uncertainty, every port at
 0 ns against its clock), within 10 ps. It also compares the port slack under the hand-off constraints with the slack
-under the block's own constraints, within 10 ps. On eco-base3 (base) and drop3 (drop) every view passed (``CHECK
+under the block's own constraints, within 10 ps. On eco-base3 (base) and release2 (drop) every view passed (``CHECK
 VIEWS PASS``; the drop column gives model error, port slacks and constraint error):
 
 =====  =======  ====  ===========  ===========  ================  ================
 mode   corner   arcs  model error  port slacks  constraint error  drop
 =====  =======  ====  ===========  ===========  ================  ================
-func   each     251   1.0 ps       355          1.6 ps            1.0, 355, 3.3 ps
-shift  each     275   1.1 ps       380          1.6 ps            1.0, 380, 3.3 ps
+func   each     251   1.0 ps       355          1.6 ps            0.8, 355, 1.3 ps
+shift  each     275   1.1 ps       380          1.6 ps            0.8, 380, 1.3 ps
 =====  =======  ====  ===========  ===========  ================  ================
 
 The check must fail on a bad view. ``make views-faults`` runs it on a copy of the views with the func fast Liberty
