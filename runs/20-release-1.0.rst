@@ -72,9 +72,13 @@ mutants                28 of 30, 19 of 20               28 of 30, 19 of 20
 The sign-off's worst setup path of the drop at the slow corner ends at a clock gate's enable
 (``u_capture.step_pipe_reg[4]`` to ``u_fft.u_clock_gate``), +0.241 ns. The flow's own final timing and the
 hand-off views give +0.102 ns on the same database, on another path (``u_persist.access_addr_reg[8]`` to
-``u_persist.count_rdata_reg[12]``); the two timers' settings were not compared path by path in this run (drop3
-showed the same kind of gap, +0.282 against +0.165 ns). The sign-off figure is the one signed off, and the chip
-should take the smaller one for its own margin.
+``u_persist.count_rdata_reg[12]``), which sign-off reads at +0.251 ns. Read side by side, the two reports of that
+path differ as follows: the flow's SPEF at the slow corner and sign-off's own hold the same 60,656 nets and the
+same total capacitance (639.364 pF before the 1.12 scaling), the launch and capture clock paths agree within
+0.02 ns, and the flow's timer gives 1 to 2% more delay on most of the 20 stages of the data path (arrival 8.74
+against 8.60 ns). The cause was not found; the timers' delay calculation and the reduction of each net were not
+compared. drop3 showed the same kind of gap (+0.282 against +0.165 ns). The sign-off figure is the one signed
+off, and the chip should take the smaller one for its own margin.
 
 The drop's hand-off views
 -------------------------

@@ -60,8 +60,10 @@ What is open: the rows of `signoff/pending`, each with its figure, then the item
   passes them, and the frozen base was not changed (record "Release run release2"). The drop's GDS was not probed
   this way.
 - The drop's worst setup slack at the slow corner reads +0.241 ns in sign-off and +0.102 ns in the flow's final
-  timing and the hand-off views, on different paths; the two timers' settings were not compared path by path
-  (record "Release sign-off run release2s").
+  timing and the hand-off views, on different paths. On the flow's worst path sign-off reads +0.251 ns: the two
+  SPEF files hold the same 60,656 nets and the same total capacitance, the clock paths agree within 0.02 ns, and
+  the flow's timer puts 1 to 2% more delay on most of the data path's 20 stages (0.12 ns in all). The cause was
+  not found (record "Release sign-off run release2s"); the chip should take the smaller figure.
 
 Figures name the run in `runs/` that gave them.
 
