@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+# Sign-off reads the standard-cell Liberty from the kit that the flow reads (signoff/*.toml, [[corner]])
+KIT_VARS = -D stdcell_lib=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 DESIGN ?= design.json
 BUILD ?= build/flow
@@ -207,11 +209,11 @@ check-faults: $(BUILD)/3_place.odb
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(BUILD)/3_place.odb
-	signoff run signoff/desman_rtsa.toml --early $(BUILD)/3_place.odb --out $(BUILD)/early
+	signoff run signoff/desman_rtsa.toml $(KIT_VARS) --early $(BUILD)/3_place.odb --out $(BUILD)/early
 
 # Timing and layout checks of the final database, by sign-off
 signoff-layout: $(BUILD)/6_final.gds
-	signoff run signoff/desman_rtsa.toml --only timing,layout --out $(BUILD)/so_layout
+	signoff run signoff/desman_rtsa.toml $(KIT_VARS) --only timing,layout --out $(BUILD)/so_layout
 
 # clean-layout keeps synthesis and placement, so the flow restarts at the clock tree
 clean:
@@ -232,10 +234,10 @@ ci:
 	  else echo fail > $(CI)/$$name.status; fi; echo "$$name: $$(cat $(CI)/$$name.status)"; }; \
 	step model python3 model/rtsa_model.py; \
 	step cases sh -c 'python3 tests/gen_cases.py && test -z "$$(git status --porcelain -- tests/cases)"'; \
-	step function signoff run signoff/desman_rtsa.toml --only lock,design,bench,coverage,mutants \
+	step function signoff run signoff/desman_rtsa.toml $(KIT_VARS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI)/function & \
 	step flow $(MAKE) --no-print-directory ci-flow; \
-	step early signoff run signoff/desman_rtsa.toml --early $(BUILD)/3_place.odb --out $(CI)/early; \
+	step early signoff run signoff/desman_rtsa.toml $(KIT_VARS) --early $(BUILD)/3_place.odb --out $(CI)/early; \
 	wait; \
 	for name in model cases function flow early; do tail -3 $(CI)/$$name.log | sed "s/^/$$name | /"; done; \
 	passed=$$(cat $(CI)/*.status | grep -cx pass || true); failed=$$(cat $(CI)/*.status | grep -cvx pass || true); \

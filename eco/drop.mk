@@ -4,7 +4,7 @@ DROP := build/drop
 DROP_SRC := $(DROP)/src
 DROP_DESIGN := $(DROP)/design.json
 DROP_BUILD ?= $(DROP)/flow
-DROP_VARS = -D drop=$(DROP) -D drop_flow=$(DROP_BUILD) -D drop_final=$(DROP_ECO) -D base_flow=$(BUILD)
+DROP_VARS = -D drop=$(DROP) -D drop_flow=$(DROP_BUILD) -D drop_final=$(DROP_ECO) -D base_flow=$(BUILD) $(KIT_VARS)
 DROP_TREES := rtl tb tests model design.json constraints doc
 DROP_PATCHES := eco/drop-rtl.patch $(wildcard eco/drop-bench.patch) eco/drop-constraints.patch
 # The drop's shift constraints, from the patched copy; the flow repairs in func, whose file is the base's

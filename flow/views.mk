@@ -169,7 +169,7 @@ signoff: $(BUILD)/6_final.gds $(SIM_ODB)
 	@mkdir -p $(VIEW_LOG)
 	@$(RUN_STEP); \
 	$(MAKE) --no-print-directory drop-flow > $(VIEW_LOG)/drop_flow.log 2>&1 & drop_flow=$$!; \
-	step signoff signoff run signoff/desman_rtsa.toml -j 8 --out $(SIGNOFF_OUT); \
+	step signoff signoff run signoff/desman_rtsa.toml $(KIT_VARS) -j 8 --out $(SIGNOFF_OUT); \
 	$(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
 	wait $$drop_flow || echo "drop layout failed (log $(VIEW_LOG)/drop_flow.log)"; \
 	step drop $(MAKE) --no-print-directory drop-signoff; \

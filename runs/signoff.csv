@@ -5,11 +5,11 @@ desman_rtsa-base,core_area_um2,3.06004e+06
 desman_rtsa-base,die_area_um2,3.21798e+06
 desman_rtsa-base,excepted_endpoints,973
 desman_rtsa-base,exceptions,24
-desman_rtsa-base,hold_slack_ns,0.038697
+desman_rtsa-base,hold_slack_ns,0.013144
 desman_rtsa-base,max_delays_ns,7
 desman_rtsa-base,period_ns,7.142
-desman_rtsa-base,power_mw,40.2727
-desman_rtsa-base,setup_slack_ns,0.30307
+desman_rtsa-base,power_mw,40.8597
+desman_rtsa-base,setup_slack_ns,0.219559
 desman_rtsa-base,synth_cells,41671
 desman_rtsa-base,timed_endpoints,36683
 desman_rtsa-base,wire_length_um,3.24001e+06
@@ -19,11 +19,11 @@ desman_rtsa-drop,core_area_um2,3.06004e+06
 desman_rtsa-drop,die_area_um2,3.21798e+06
 desman_rtsa-drop,excepted_endpoints,1489
 desman_rtsa-drop,exceptions,24
-desman_rtsa-drop,hold_slack_ns,0.064718
+desman_rtsa-drop,hold_slack_ns,0.043312
 desman_rtsa-drop,max_delays_ns,7
 desman_rtsa-drop,period_ns,7.142
-desman_rtsa-drop,power_mw,41.7496
-desman_rtsa-drop,setup_slack_ns,0.240729
+desman_rtsa-drop,power_mw,42.3673
+desman_rtsa-drop,setup_slack_ns,0.102068
 desman_rtsa-drop,synth_cells,45185
 desman_rtsa-drop,timed_endpoints,41209
 desman_rtsa-drop,wire_length_um,3.70537e+06

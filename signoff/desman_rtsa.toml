@@ -4,6 +4,26 @@ design = "design.json"
 
 [vars]
 variant = "base"
+stdcell_lib = "/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+
+# Standard-cell Liberty: the kit's own files, which synthesis, the flow, its repairs and the hand-off models read
+# (flow/config.tcl, from PDK_ROOT; make passes the same folder as stdcell_lib). Sign-off's default corners read
+# an older copy of the same library (revision 0.1.3 against the kit's 0.1.4), on which the drop's worst setup path
+# read 0.14 ns more slack than the flow's own timing.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$stdcell_lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$stdcell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 [files]
 synth = "build/flow/synth.v"
