@@ -219,13 +219,14 @@ VSS    30      2.2 um  75.6 um  32.66 um                        same
 =====  ======  ======  =======  ==============================  ================
 
 The chip feeds the block from horizontal TopMetal2 straps, with a via wherever a strap crosses a TopMetal1 strap of
-its net. The block's static IR-drop analysis assumes one VDD and one VSS strap every 100 um, the first VDD strap
-25 um above the block's lower edge and each VSS strap 50 um above a VDD strap, so the chip's grid over the block must
-be at least that dense. With ideal supplies at those crossings (406 for each net), the sign-off run of eco-base3
-gave a static drop of 1.40 mV (0.117%) on VDD and 1.75 mV (0.146%) on VSS. These figures are estimates. The power
-behind them comes from a workload simulation at the typical corner only, and the SRAMs are represented by their
-Liberty power and their abstract views, without their inner grid. The chip's own drop comes on top and must fit the
-chip's budget.
+its net. The block's static IR-drop analysis assumes one VDD and one VSS strap every 100 um, the first VDD strap 25
+um above the block's lower edge and each VSS strap 50 um above a VDD strap, so the chip's grid over the block must
+be at least that dense. With ideal supplies at those crossings (435 for VDD and 420 for VSS, as sign-off reads
+``signoff/desman_rtsa.power.toml``), the sign-off run release2k (on the base's final layout of release2, the same as
+eco-base3's) gave a static drop of 1.41 mV (0.118%) on VDD and 1.78 mV (0.148%) on VSS; on the drop's, 1.35 mV
+(0.112%) and 1.78 mV (0.148%). These figures are estimates. The power behind them comes from a workload simulation
+at the typical corner only, and the SRAMs are represented by their Liberty power and their abstract views, without
+their inner grid. The chip's own drop comes on top and must fit the chip's budget.
 
 Keep-outs
 ---------
@@ -243,8 +244,8 @@ What differs between the revisions
 
 The drop revision is the base with the channel-power unit (``rtsa_chanpower``, Desman-RTSA specification, Channel
 power) and its register decoding. Ports, pins, outline, macros, supply grid, clocks, resets, port budgets and test
-ports are the same. Software sees the differences below; the figures are from the sign-off runs and final databases
-of eco-base3 and release2.
+ports are the same. Software sees the differences below; the figures are from the final databases of eco-base3 and
+release2, and power from the sign-off run release2k.
 
 ==================================  ==============================  ======================================
 item                                base (eco-base3)                drop (release2)
@@ -261,7 +262,7 @@ standard-cell area                  947,068 um2                     1,038,927 um
 utilization (specification's        52.0%                           57.0%
   definition)
 flip-flops in the scan chains       7,090                           7,811
-power on the workload               40.3 mW                         41.7 mW
+power on the workload               40.9 mW                         42.4 mW
 clk_core mean latency, slow         2.390 ns                        2.400 ns
 ==================================  ==============================  ======================================
 

@@ -70,4 +70,5 @@ run did not reach that stage.
    59, release1, make signoff from an empty build folder: base to GDS and sign-off (drop part not finished), +0.303, 0.000, +0.039, 0, 0, "947,068", Release run release1
    60, release2, make signoff from an empty build folder on a machine with no earlier build: base to GDS and sign-off, +0.303, 0.000, +0.039, 0, 0, "947,068", Release run release2
    61, dropeco-release2, drop's ECO in both modes (release2; drop sign-off not finished), +0.102, 0.000, +0.053, 0, 0, "1,038,927", Release run release2
-   62, release2s, "make signoff at 5a394cf on release2's build: both sign-offs (SIGNOFF PASS base and drop), own scripts of both; figures of the drop, sign-off's", +0.241, 0.000, +0.065, 0, 0, "1,038,927", Release sign-off run release2s
+   62, release2s, "make signoff at 5a394cf on release2's build: both sign-offs (SIGNOFF PASS base and drop), own scripts of both; figures of the drop, sign-off's default Liberty", +0.241, 0.000, +0.065, 0, 0, "1,038,927", Release sign-off runs release2s and release2k
+   63, release2k, "make signoff at 7e459dd on release2's build, sign-off reading the kit's Liberty: both sign-offs (SIGNOFF PASS base and drop), own scripts of both; figures of the drop", +0.102, 0.000, +0.053, 0, 0, "1,038,927", Release sign-off runs release2s and release2k

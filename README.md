@@ -24,25 +24,29 @@ is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48 um, die 2,252.16 
 
 | revision | verdict | layout run, built at commit | sign-off run at commit |
 |---|---|---|---|
-| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | release2: `make signoff` from an empty build folder at 9d1e547 on a machine with no earlier build (the same figures as release1 at 38ef92d and eco-base3) | 5a394cf (release2s); before it 9d1e547 (release2) and 38ef92d (release1) |
-| drop | **signed off**: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts, floorplan comparison and floorplan checks pass | release2: the same `make signoff` at 9d1e547, the drop laid out from the base's final database and through its own ECO in both modes | 5a394cf (release2s) |
+| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | release2: `make signoff` from an empty build folder at 9d1e547 on a machine with no earlier build (the same figures as release1 at 38ef92d and eco-base3) | 7e459dd (release2k); before it 5a394cf (release2s), 9d1e547 (release2) and 38ef92d (release1), with sign-off's older default Liberty |
+| drop | **signed off**: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts, floorplan comparison and floorplan checks pass | release2: the same `make signoff` at 9d1e547, the drop laid out from the base's final database and through its own ECO in both modes | 7e459dd (release2k); before it 5a394cf (release2s), with sign-off's older default Liberty |
 
 How the verdicts were made: `make signoff` at 9d1e547 (record "Release run release2") started from an empty build
 folder, built the base to GDS in 2 hours 16 minutes and signed it off (`SIGNOFF PASS desman_rtsa-base`), laid the
 drop out from the base's final database and ran the drop's ECO, and was cut short by the end of a working session
-during the drop's sign-off. `make signoff` at 5a394cf (record "Release sign-off run release2s") then ran in the
-same build folder. Between the two commits only records, the README, the open list and the drop's recorded
-sign-off figures changed, so every stage of both revisions was current by content and nothing was laid out
-again. It took 1 hour 17 minutes and gave both verdicts: `SIGNOFF PASS desman_rtsa-base` (30 checks, the record
-check's 16 figures unchanged) and `SIGNOFF PASS desman_rtsa-drop` (31 checks, including the frozen outline, ports,
-pins and pin order), and every own step passed: scan shift, four-state reset, trigger latency (6 cycles) and layout
-figures on both, and for the drop the floorplan comparison (outline, 192 pins and 16 macros identical to the
-base) and the floorplan checks (densest main-region bin 71.9% against 72%). Excerpt:
-`runs/release-1.0-signoff.txt`. `make views` writes and checks both revisions' hand-off views (`CHECK VIEWS
+during the drop's sign-off. `make signoff` then ran twice more in the same build folder (record "Release
+sign-off runs release2s and release2k"); between these commits only records, the README, the open list, the
+recorded sign-off figures and sign-off's configuration changed, so every stage of both revisions was current by
+content and nothing was laid out again. release2s (5a394cf) passed both revisions with sign-off's default
+standard-cell Liberty, which is an older copy (revision 0.1.3) of the kit's library than the one that synthesis,
+the flow and the hand-off models read (revision 0.1.4); sign-off now reads the kit's files (`[[corner]]` in
+`signoff/*.toml`), and release2k (7e459dd) took 1 hour 9 minutes and gave the verdicts above:
+`SIGNOFF PASS desman_rtsa-base` (30 checks) and `SIGNOFF PASS desman_rtsa-drop` (31 checks, including the
+frozen outline, ports, pins and pin order), each with its record check's 16 figures as recorded, and every own
+step passed: scan shift, four-state reset, trigger latency (6 cycles) and layout figures on both, and for the drop
+the floorplan comparison (outline, 192 pins and 16 macros identical to the base) and the floorplan checks
+(densest main-region bin 71.9% against 72%). Excerpt: `runs/release-1.0-signoff.txt`. `make views` writes and checks both revisions' hand-off views (`CHECK VIEWS
 PASS` on both, run release2; `make views-faults` caught both planted faults on each).
 
-Not run: one uninterrupted `make signoff` from an empty build folder at a single commit. It takes 7 to 8 hours
-on this machine (below), longer than one working session, so the release rests on the two runs above.
+Not run: one uninterrupted `make signoff` from an empty build folder at a single commit. It takes 6 to 8 hours
+on this machine (below), longer than one working session, so the release rests on release2's build and
+release2k's sign-off.
 
 The drop's earlier signed-off layout, drop3 (`SIGNOFF PASS desman_rtsa-drop` at e63cb7c, record "Drop run
 drop3"), is replaced by release2's: drop3's placed design missed the density bar (72.8%), and its flow has since
@@ -59,34 +63,32 @@ What is open: the rows of `signoff/pending`, each with its figure, then the item
   gate) finds three SRAM input nets at cumulative ratios of 204 to 210 against 200; sign-off's antenna check
   passes them, and the frozen base was not changed (record "Release run release2"). The drop's GDS was not probed
   this way.
-- The drop's worst setup slack at the slow corner reads +0.241 ns in sign-off and +0.102 ns in the flow's final
-  timing and the hand-off views, on different paths. On the flow's worst path sign-off reads +0.251 ns: the two
-  SPEF files hold the same 60,656 nets and the same total capacitance, the clock paths agree within 0.02 ns, and
-  the flow's timer puts 1 to 2% more delay on most of the data path's 20 stages (0.12 ns in all). The cause was
-  not found (record "Release sign-off run release2s"); the chip should take the smaller figure.
+- The smallest timing margins: the base's hold at the fast corner is +0.013 ns (a persistence bank's address
+  register to its counts SRAM's `A_ADDR[2]`), and the drop's setup at the slow corner +0.102 ns. Both met; a
+  chip that adds clock uncertainty beyond the block's 50 ps of hold should look at the first.
 
 Figures name the run in `runs/` that gave them.
 
 ## Targets and results
 
-| target | required | base (release2s sign-off of release2's layout, the same figures as eco-base3) | drop (release2s sign-off of release2's layout) |
+| target | required | base (release2k sign-off of release2's layout, the same layout figures as eco-base3) | drop (release2k sign-off of release2's layout) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.303 ns (sign-off; func slow, typical, fast +0.303, +1.609, +2.233 ns; shift +23.07, +23.24, +23.33 ns) | +0.241 ns (sign-off; func slow, typical, fast +0.241, +1.669, +2.270 ns; shift +22.89, +23.13, +23.26 ns) |
-| hold | >= 0 with 50 ps uncertainty | +0.039 ns at the fast corner (func and shift; slow +0.179, typical +0.133 ns func, +0.105 ns shift) | +0.065 ns at the fast corner (func and shift; slow +0.086, typical +0.091 ns) |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.220 ns (sign-off; func slow, typical, fast +0.220, +1.546, +2.171 ns; shift +23.06, +23.24, +23.33 ns) | +0.102 ns (sign-off; func slow, typical, fast +0.102, +1.593, +2.208 ns; shift +22.88, +23.12, +23.26 ns) |
+| hold | >= 0 with 50 ps uncertainty | +0.013 ns at the fast corner (func and shift; slow +0.131, typical +0.102 ns func, +0.069 ns shift) | +0.043 ns at the slow corner (func and shift; typical +0.059, fast +0.053 ns) |
 | port registers | within 500 ps of the mean clock arrival | 0.293 ns at the slow corner, 0 of 107 over (`hclk` 0.011 ns, 0 of 89; 0.439 ns over the 1,749 port registers of shift, against 1.5 ns) | 0.241 ns at the slow corner, 0 of 107 over (`hclk` 0.142 ns, 0 of 89; 0.591 ns over the 2,441 port registers of shift, against 1.5 ns) |
-| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 68.65 ps, 0 of 7,091 pins over | latency 2.586 ns, skew over all registers 1.257 ns; sink slew 69.02 ps, 0 of 7,812 pins over |
+| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 70.27 ps, 0 of 7,091 pins over | latency 2.586 ns, skew over all registers 1.257 ns; sink slew 70.64 ps, 0 of 7,812 pins over |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over (sign-off, both modes, three corners) | no pin over (sign-off, both modes, three corners) |
 | scan shift | 20 MHz, eight chains | eight chains of 886 to 887 flops, shift simulation passes | eight chains of 976 to 977 flops, shift simulation passes |
 | FFT output to trigger pin | at most 7 cycles | 6 cycles (trigger latency simulation of the final netlist) | 6 cycles (trigger latency simulation of the final netlist) |
 | throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | `spectrum_cycles` 256 |
-| static IR drop | 3% per rail | 0.146% (VSS), 0.117% (VDD) with chip straps every 100 um as sources | 0.147% (VSS), 0.111% (VDD) with the same sources |
+| static IR drop | 3% per rail | 0.148% (VSS), 0.118% (VDD) with chip straps every 100 um as sources | 0.148% (VSS), 0.112% (VDD) with the same sources |
 | utilization | 52% (base) and near 56% (drop) in the frozen outline | 52.0% (layout figures) | 57.0% (layout figures; open against the 56% budget, `drop_size`) |
 | size | corrected planned size about 41,700 cells (base), about 44,000 (drop) | 41,671 cells synthesized flat | 45,185 cells synthesized flat (open, `drop_size`) |
 | die area | at most 3,218,000 um2 | 3,217,976 um2 | 3,217,976 um2, outline, pins and macros identical (floorplan comparison) |
 | placed density | no main-region bin above 72% (design review DR4) | 67.2% (placed, as `make ci` builds it) | 71.9% (placed, `make drop-checks` in `make signoff`) |
 | routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | overflow 0, 0 router violations, 0 antenna nets |
 | DRC, LVS | clean | clean, 862 rules (SRAMs as black boxes in LVS) | clean, 862 rules (SRAMs as black boxes in LVS) |
-| power | reported | 40.3 mW on the workload | 41.7 mW on the workload |
+| power | reported | 40.9 mW on the workload | 42.4 mW on the workload |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% (4 points of the unreachable ratio clamp excluded, design review DR19) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed in the record "Surviving mutants") | 28 of 30, 19 of 20 (same survivors) |
 
@@ -95,7 +97,7 @@ Figures name the run in `runs/` that gave them.
 Four scripts of our own run beside sign-off in `make sims` and `make signoff`. The simulations take a netlist or an
 OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault` option plants a bad input, and the
 check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-sdc, are in the run
-record "Own checks on the clock-tree database" in `runs/`. In release2s, on the base's final database of release2
+record "Own checks on the clock-tree database" in `runs/`. In release2k, on the base's final database of release2
 (the same figures as eco-base3's), all four pass: scan shift through 8 chains of 886 to 887 flops, no unknown
 control output after reset, trigger latency 6 cycles, and the layout figures (utilization 52.0%, inside 52% +-2).
 On the drop's final database of release2 all four pass too (8 chains of 976 to 977 flops, trigger latency 6
