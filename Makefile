@@ -32,6 +32,14 @@ export GROWTH ?= 12
 # Global placement target density
 export PLACE_DENSITY ?= 0.55
 
+# Clock-gate copies: each drives its group of at most 8 registers within this span (um) through one buffer.
+# Groups of the base take part in the far-sink pass after the tree (1), and late leaves move up their branch by
+# any amount (empty overshoot).
+export CLOCK_GATE_SPAN ?= 60.0
+export CLOCK_GATE_BUFFER ?= sg13g2_buf_4
+export CLOCK_GATE_FAR_SINKS ?= 1
+export LATE_LEAF_OVERSHOOT ?=
+
 # Repair margins after the tree and at global route (ns)
 export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.08
@@ -87,7 +95,8 @@ INPUTS_floorplan = $(SETUP) flow/plan.tcl $(FLOORPLAN_SCRIPT) $(FLOORPLAN_FROM)
 INPUTS_pdn = $(SETUP) flow/pdn.tcl
 VARS_place = $(PLACE_DENSITY) $(FLOW_SDC)
 INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(FLOW_SDC_FILES) $(filter-out flow/place.tcl,$(PLACE_SCRIPT))
-VARS_cts = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN)
+VARS_cts = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_BUFFER) $(CLOCK_GATE_FAR_SINKS) \
+  $(LATE_LEAF_OVERSHOOT)
 INPUTS_cts = $(SETUP) flow/eco.tcl flow/cts.tcl $(FLOW_SDC_FILES)
 VARS_grt = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
 INPUTS_grt = $(SETUP) flow/grt.tcl $(FLOW_SDC_FILES)

@@ -52,18 +52,34 @@ drop-function: $(DROP_DESIGN)
 	  $(if $(DROP_CORES),-j $(DROP_CORES))
 
 # Layout of the drop. Synthesis and every stage after the floorplan are the base's own; the floorplan takes the
-# outline, rows, pins and macro places from the base's final database, and the grid script builds the same grid.
+# outline, rows, pins and macro places from the base's grid database, which holds them as the final one does
+# (the drop's floorplan and grid databases come out byte-identical from either), so the two revisions are laid
+# out side by side. The grid script builds the same grid.
 # Placement runs the base's script with the global placer taken on to a lower overflow (eco/drop_place.tcl).
 # The drop's first global route (on eco-base2's floorplan) overflowed by one track in seven gcells of the channel
 # between persistence banks 6 and 7, on Metal3 and Metal5, so the drop takes a little less off those two layers.
 DROP_ROUTE_ADJUSTMENT ?= 0.5 0.35 0.15 0.1
+
+# Clock-gate copies by groups of 8 registers within 150 um, each through a buf_8, in place of the base's 60 um
+# and buf_4: release2's drop spent 82,056 um2 on 1,809 copies and their buffers, 1,046 of them for one or two
+# registers, where 150 um gives 946 copies, 55 of them that small. The gate groups stay out of the far-sink pass, and late
+# leaves move up by at most 0.15 ns more than they need.
+DROP_CLOCK_GATE_SPAN ?= 150
+DROP_CLOCK_GATE_BUFFER ?= sg13g2_buf_8
+DROP_LATE_LEAF_OVERSHOOT ?= 0.15
 DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) \
-  FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/6_final.odb PLACE_SCRIPT=eco/drop_place.tcl \
-  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)"
+  FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/2_pdn.odb PLACE_SCRIPT=eco/drop_place.tcl \
+  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" CLOCK_GATE_SPAN=$(DROP_CLOCK_GATE_SPAN) \
+  CLOCK_GATE_BUFFER=$(DROP_CLOCK_GATE_BUFFER) CLOCK_GATE_FAR_SINKS=0 LATE_LEAF_OVERSHOOT=$(DROP_LATE_LEAF_OVERSHOOT)
 
-.PHONY: drop-flow drop-eco drop-compare drop-checks drop-signoff
+.PHONY: drop-flow drop-layout drop-eco drop-compare drop-checks drop-signoff
 
-drop-flow: $(DROP_DESIGN) $(BUILD)/6_final.odb
+drop-flow: $(DROP_DESIGN) $(BUILD)/2_pdn.odb
+	$(MAKE) --no-print-directory drop-layout
+
+# The drop's layout alone, which starts no stage of the base, so that it can run beside the base's layout
+drop-layout: $(DROP_DESIGN)
+	@test -f $(BUILD)/2_pdn.odb || { echo "drop-layout: no base grid database $(BUILD)/2_pdn.odb"; exit 1; }
 	$(DROP_FLOW) synth final
 	$(MAKE) --no-print-directory drop-eco
 
@@ -109,7 +125,7 @@ $(DROP_ECO)/6_final.gds: $(DROP_ECO)/6_final.odb
 drop-eco: $(DROP_ECO)/6_final.gds
 
 # Outline, rows, every pin and every macro of the two final databases
-drop-compare: drop-flow
+drop-compare: drop-flow $(BUILD)/6_final.odb
 	@mkdir -p $(DROP)/reports
 	env FLOORPLAN_A=$(BUILD)/6_final.odb FLOORPLAN_B=$(DROP_ECO)/6_final.odb \
 	  REPORT=$(DROP)/reports/compare_floorplans.txt $(OPENROAD) scripts/compare_floorplans.tcl
@@ -146,3 +162,12 @@ drop-signoff: drop-flow
 	  FIGURES_SPEF=$(DROP_ECO)/6_final UTILIZATION=$(DROP_UTILIZATION) FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
 	  $(OPENROAD) scripts/layout_figures.tcl; \
 	test $$failed -eq 0
+
+# Cell area by class of both revisions at every stage that keeps a database (scripts/area_by_class.tcl)
+AREA_STAGES := 3_place 4_cts 5_grt 5_route 6_final
+AREA_CSV := build/area/area_by_class.csv
+.PHONY: area
+area:
+	env AREA_CSV=$(AREA_CSV) AREA_DATABASES="$(foreach stage,$(AREA_STAGES),base_$(stage)=$(BUILD)/$(stage).odb,$(BUILD)/synth.v) \
+	  $(foreach stage,$(AREA_STAGES),drop_$(stage)=$(DROP_BUILD)/$(stage).odb,$(DROP_BUILD)/synth.v) \
+	  drop_eco=$(DROP_ECO)/6_final.odb,$(DROP_BUILD)/synth.v" $(OPENROAD) scripts/area_by_class.tcl

@@ -8,15 +8,18 @@ set block [ord::get_db_block]
 # Clock gates
 # A gate with many registers gets a tree of its own, which the tree builder balances against the free branches
 # only coarsely (register arrivals spread over 1.1 ns at the slow corner). Each gate is cloned instead, one copy
-# beside every group of at most 8 of its registers within 60 um, and the copies are leaves of the main tree. The
-# gate is a size-1 cell whose output would slew about 0.2 ns into eight clock pins, so each copy drives its group
-# through one buffer placed with it. The tree builder is given the root nets alone and builds nothing below a
-# copy. Groups by count alone reached across the die for scattered registers (a buf_4 with four loads slewed
-# 204 ps at the typical corner in eco-base1), hence the bound on their span.
+# beside every group of at most 8 of its registers within CLOCK_GATE_SPAN (60 um in the base), and the copies
+# are leaves of the main tree. The gate is a size-1 cell whose output would slew about 0.2 ns into eight clock
+# pins, so each copy drives its group through one buffer placed with it. The tree builder is given the root nets
+# alone and builds nothing below a copy. Groups by count alone reached across the die for scattered registers
+# (a buf_4 with four loads slewed 204 ps at the typical corner in eco-base1), hence the bound on their span.
+# The drop takes 150 um with a buf_8, which halves the copies and stays under 70 ps at the typical corner.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set gate_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set gate_buffer [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
+set gate_span $::env(CLOCK_GATE_SPAN)
 set gates [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $gate_master ? $inst : [continue]}}]
 set clones 0
+set copy_buffers {}
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -27,7 +30,7 @@ foreach gate $gates {
     }
   }
   set copy $gate
-  foreach group [compact_groups $sinks 8 60.0] {
+  foreach group [compact_groups $sinks 8 $gate_span] {
     if {$copy eq ""} {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$clones"]
       foreach pin {CLK GATE SCE} {
@@ -39,6 +42,7 @@ foreach gate $gates {
       incr clones
     }
     set buffer [odb::dbInst_create $block $gate_buffer "[$copy getName]_buffer"]
+    dict set copy_buffers [$buffer getName] 1
     set net [odb::dbNet_create $block "[[[$copy findITerm GCLK] getNet] getName]_buffered"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$copy findITerm GCLK] getNet]
@@ -95,6 +99,8 @@ clock_tree_synthesis -clk_nets {clk_core hclk} -sink_clustering_enable -sink_clu
 step_done clock_tree_synthesis
 
 # Far sinks
+# The groups of the gate copies are bounded by their span already; with CLOCK_GATE_FAR_SINKS at 0 they are left
+# out here, since a wide group would otherwise get a second buffer level on its outer registers.
 # The tree builder's branch buffers also drive the sinks that no leaf cluster took, wherever these lie: in
 # eco-base2 the branch buffers at y = 538 um, above persistence bank 5, clocked read flops of that bank 320 um
 # below them (nets of 430 to 570 um), and after the ECO split one such pin slewed 247 ps at the typical corner
@@ -116,6 +122,9 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {!$::env(CLOCK_GATE_FAR_SINKS) && [dict exists $copy_buffers [[$driver getInst] getName]]} {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -281,7 +290,9 @@ step_done sram_clocks
 # A few leaf buffers and gate copies lie far out on their branch and clock their registers up to 0.7 ns after
 # the median, beyond the 300 ps that sign-off allows registers on port paths. Each leaf whose registers arrive
 # more than 0.15 ns late moves up its branch, to the nearest net that arrives earlier by that much and has a
-# load to spare. Arrivals are the slow corner's late ones.
+# load to spare. Arrivals are the slow corner's late ones. A move up a long branch can overshoot by far (in
+# release2's drop, leaves 0.18 to 0.23 ns late went 0.70 ns up and became the earliest registers), so with
+# LATE_LEAF_OVERSHOOT set a leaf moves only to a net at most that much earlier than it needs.
 proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
@@ -300,6 +311,7 @@ foreach pin [all_registers -clock_pins] {
   dict lappend by_leaf [get_full_name [get_cells -of_objects $driver]] $arrival
 }
 set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+set overshoot [expr {[info exists ::env(LATE_LEAF_OVERSHOOT)] ? $::env(LATE_LEAF_OVERSHOOT) : ""}]
 set moved 0
 set out [open $reports/4_cts_late_leaves.txt w]
 puts $out [format "register median %.3f ns" $median]
@@ -323,7 +335,9 @@ dict for {name values} $by_leaf {
       break
     }
     if {$start - $arrival >= $late - 0.05 && [llength [$net getITerms]] < 8} {
-      set target $net
+      if {$overshoot eq "" || $start - $arrival <= $late + $overshoot} {
+        set target $net
+      }
       break
     }
   }

@@ -146,9 +146,11 @@ power-sources: $(POWER_ODB)
 	signoff validate signoff/desman_rtsa.toml
 
 # The whole sign-off run, the project's own netlist simulations and the layout figures on the final layout.
-# Every step runs, and the target fails if any of them failed. The drop's layout starts from the base's final
-# database, so it is built beside the base's sign-off run and simulations (its log in the views' log folder);
-# the drop's own step then builds whatever of it is missing, or fails where it failed, and signs it off.
+# Every step runs, and the target fails if any of them failed. The drop's layout starts from the base's grid
+# database, so it is built beside the base's layout, sign-off run and simulations (its log in the views' log
+# folder); the drop's own step then builds whatever of it is missing, or fails where it failed, and signs it
+# off. The base's stages up to the grid and the drop's copy of the sources are made first, so that the two
+# makes never share a stage or a stamp.
 SIGNOFF_OUT := build/signoff/desman_rtsa-base
 SIM_ODB ?= $(BUILD)/6_final.odb
 SIM_CHAINS ?= $(BUILD)/scan_chains.json
@@ -165,12 +167,15 @@ STEP_trigger_latency = python3 scripts/trigger_latency.py $(SIM_ODB) --build $(S
 STEP_layout_figures = env FIGURES_ODB=$(SIM_ODB) FIGURES_SPEF=$(SIM_SPEF) \
   FIGURES_REPORT=$(SIMS)/layout_figures/layout_figures.txt $(OPENROAD) scripts/layout_figures.tcl
 
-signoff: $(BUILD)/6_final.gds $(SIM_ODB)
+signoff:
 	@mkdir -p $(VIEW_LOG)
+	$(MAKE) --no-print-directory $(BUILD)/2_pdn.odb drop-src
 	@$(RUN_STEP); \
-	$(MAKE) --no-print-directory drop-flow > $(VIEW_LOG)/drop_flow.log 2>&1 & drop_flow=$$!; \
-	step signoff signoff run signoff/desman_rtsa.toml $(KIT_VARS) -j 8 --out $(SIGNOFF_OUT); \
-	$(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
+	$(MAKE) --no-print-directory drop-layout > $(VIEW_LOG)/drop_flow.log 2>&1 & drop_flow=$$!; \
+	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds $(SIM_ODB); then \
+	  step signoff signoff run signoff/desman_rtsa.toml $(KIT_VARS) -j 8 --out $(SIGNOFF_OUT); \
+	  $(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
+	else echo "base layout failed"; failed=$$((failed + 1)); fi; \
 	wait $$drop_flow || echo "drop layout failed (log $(VIEW_LOG)/drop_flow.log)"; \
 	step drop $(MAKE) --no-print-directory drop-signoff; \
 	test $$failed -eq 0
