@@ -138,7 +138,10 @@ rebuilt                       713          3,327       64,543        87,391 um2
 By the plan's rates the rebuilt drop still exceeds its 74,100 um2 by about 13,300 um2, which puts the drop near
 56.7% of the frozen outline against the 56% that the requirements give. The logic count, twice the estimate, is
 the main miss, and the adders that the flow's synthesis maps for speed are most of it. The flat drop netlist holds
-45,201 cells (46,521 at first synthesis) against the corrected planned size of about 44,000. The layout gives the
+45,201 cells (46,521 at first synthesis; sign-off counts 45,185). The planned size of the drop is about 45,100
+cells, the requirements' 8% more logic than the base (32,500 against 30,000 cells) over the base's 41,671
+synthesized cells. An earlier figure of about 44,000 added the requirements' 2,500 cells without scaling them, and
+is withdrawn. The cell count therefore meets the plan, and the area is what stays open. The layout gives the
 real figure: the drop's run drop3 ends at 1,035,400 um2 of cells, 56.8% of the frozen outline, 15,200 um2 over the
-budget of 1,020,200 um2 (sign-off counts 45,185 synthesized cells), and the signed-off drop of release 1.0 (run
-release2) at 1,038,927 um2, 57.0%, 18,700 um2 over.
+budget of 1,020,200 um2, and the signed-off drop of release 1.0 (run release2) at 1,038,927 um2, 57.0%, 18,700 um2
+over.
