@@ -145,3 +145,14 @@ is withdrawn. The cell count therefore meets the plan, and the area is what stay
 real figure: the drop's run drop3 ends at 1,035,400 um2 of cells, 56.8% of the frozen outline, 15,200 um2 over the
 budget of 1,020,200 um2, and the signed-off drop of release 1.0 (run release2) at 1,038,927 um2, 57.0%, 18,700 um2
 over.
+
+Layout against the budget
+-------------------------
+
+Sorting release2's cells by class (runs record, Drop area by class and the clock-gate groups) showed where the
+layout's part went. The flow gives every clock gate one copy and one ``sg13g2_buf_4`` for each group of at most 8
+of its registers within 60 um, and in the drop that made 1,809 copies, 82,056 um2 or 4.5 points of the outline,
+more than half of them for one or two registers. The drop's groups now span up to 150 um and are driven by a
+``sg13g2_buf_8``, which keeps the sink slew under 70 ps at the typical corner. That gives 946 copies, and the
+drop's release run rel11b ends at 1,002,705 um2 of cells, 55.0% of the frozen outline and 17,500 um2 under the
+budget, with 45,185 synthesized cells. The unit's logic stayed as synthesized.

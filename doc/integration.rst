@@ -8,9 +8,10 @@ interface, and the floorplan and clock trees in Desman-RTSA floorplan and clocki
 
 Every figure below is read from the routed final database of a revision by ``make views`` (the figures and views
 reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. The base revision's figures come from run
-eco-base3, whose databases the release runs release1 and release2 rebuilt with the same figures, and the drop
-revision's from run release2 (its final layout after its own ECO, ``build/drop/eco``, laid out by ``make signoff``
-at 9d1e547). The
+eco-base3, whose databases the release runs release1, release2, rel11 and rel11b rebuilt with the same figures,
+and the drop revision's from run rel11b (its final layout after its own ECO, ``build/drop/eco``, laid out by
+``make signoff`` at 5fea3b2; the views were written from rel11's databases, which rel11b rebuilt byte for byte).
+Release 1.0's drop (run release2) had another clock tree, so its views must not be mixed with these. The
 drop adds no port, and the floorplan comparison (``make drop-compare``) found its outline, rows, pins and macros
 identical to the base's, so "same" in a drop column means equal to the base's figure.
 
@@ -18,7 +19,7 @@ Outline and pins
 ----------------
 
 ================================  ========================  ================
-item                              base (eco-base3)          drop (release2)
+item                              base (eco-base3)          drop (rel11b)  
 ================================  ========================  ================
 die                               2,252.16 x 1,428.84 um    same
 core, inside the die              2,211.84 x 1,383.48 um    same
@@ -91,21 +92,22 @@ hclk      typical   0.302  0.283  0.321  0.311 / 0.327
 hclk      fast      0.206  0.193  0.220  0.210 / 0.221
 ========  ========  =====  =====  =====  =========================
 
-The drop revision (run release2) has its own tree, built by the same flow on its own placement:
+The drop revision (run rel11b) has its own tree, built by the same flow on its own placement, with wider groups
+behind its clock gates (Desman-RTSA floorplan and clocking):
 
 ========  ========  =====  =====  =====  =========================
 clock     corner    mean   early  late   model tree path min / max
 ========  ========  =====  =====  =====  =========================
-clk_core  slow      2.400  2.260  2.539  1.736 / 3.072
-clk_core  typical   1.502  1.412  1.592  1.089 / 1.957
-clk_core  fast      1.001  0.939  1.063  0.724 / 1.355
-hclk      slow      0.322  0.300  0.343  0.292 / 0.470
-hclk      typical   0.205  0.190  0.220  0.185 / 0.297
-hclk      fast      0.138  0.128  0.148  0.123 / 0.198
+clk_core  slow      2.321  2.185  2.458  1.759 / 3.008
+clk_core  typical   1.457  1.368  1.545  1.103 / 1.839
+clk_core  fast      0.971  0.910  1.032  0.731 / 1.252
+hclk      slow      0.321  0.300  0.343  0.293 / 0.471
+hclk      typical   0.205  0.190  0.220  0.185 / 0.298
+hclk      fast      0.139  0.129  0.149  0.123 / 0.200
 ========  ========  =====  =====  =====  =========================
 
-A chip that takes both revisions balances each to its own figures: the drop's ``clk_core`` mean is 10 ps later
-and its ``hclk`` mean 157 ps earlier than the base's at the slow corner.
+A chip that takes both revisions balances each to its own figures: the drop's ``clk_core`` mean is 69 ps earlier
+and its ``hclk`` mean 158 ps earlier than the base's at the slow corner.
 
 All figures are in ns and are the same in both modes. The Liberty models also carry the clock tree path of their
 earliest and latest register (the last column), which is not the point to balance to. A clock tree tool that takes
@@ -158,17 +160,17 @@ delays use the early latency. For example, at the slow corner ``s_iq_tdata`` get
 delay of 3.9 - 2.529 = 1.371 ns (maximum) and -2.252 ns (minimum). A chip whose interface registers are off the
 balance point loses the difference from the budget.
 
-With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and release2):
+With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and rel11b):
 
 ======  ========  =============  ===========  ==================  =================
 mode    corner    setup slack    hold slack   drop setup slack    drop hold slack
 ======  ========  =============  ===========  ==================  =================
-func    slow      +0.280         +0.132       +0.102              +0.044
-func    typical   +1.574         +0.103       +1.619              +0.060
-func    fast      +2.186         +0.014       +2.223              +0.053
-shift   slow      +23.076        +0.132       +22.899             +0.044
-shift   typical   +23.243        +0.070       +23.133             +0.060
-shift   fast      +23.329        +0.014       +23.265             +0.053
+func    slow      +0.280         +0.132       +0.201              +0.049
+func    typical   +1.574         +0.103       +1.657              +0.064
+func    fast      +2.186         +0.014       +2.256              +0.041
+shift   slow      +23.076        +0.132       +22.925             +0.049
+shift   typical   +23.243        +0.070       +23.149             +0.064
+shift   fast      +23.329        +0.014       +23.274             +0.041
 ======  ========  =============  ===========  ==================  =================
 
 Test
@@ -186,7 +188,7 @@ chain    flops    clk_core  hclk    lockup latch
 6, 7     886      886       0
 =======  =======  ========  ======  ===========================
 
-The drop's chains hold its 7,811 flip-flops (run release2), on the same ports and with the same lockup latch:
+The drop's chains hold its 7,811 flip-flops (run rel11b), on the same ports and with the same lockup latch:
 
 ==========  =======  ========  ======  ===========================
 chain       flops    clk_core  hclk    lockup latch
@@ -223,8 +225,8 @@ its net. The block's static IR-drop analysis assumes one VDD and one VSS strap e
 um above the block's lower edge and each VSS strap 50 um above a VDD strap, so the chip's grid over the block must
 be at least that dense. With ideal supplies at those crossings (435 for VDD and 420 for VSS, as sign-off reads
 ``signoff/desman_rtsa.power.toml``), the sign-off run release2k (on the base's final layout of release2, the same as
-eco-base3's) gave a static drop of 1.41 mV (0.118%) on VDD and 1.78 mV (0.148%) on VSS; on the drop's, 1.35 mV
-(0.112%) and 1.78 mV (0.148%). These figures are estimates. The power behind them comes from a workload simulation
+eco-base3's and rel11b's) gave a static drop of 1.41 mV (0.118%) on VDD and 1.78 mV (0.148%) on VSS; on the drop's
+final layout of rel11b, 1.34 mV (0.112%) and 2.01 mV (0.167%). These figures are estimates. The power behind them comes from a workload simulation
 at the typical corner only, and the SRAMs are represented by their Liberty power and their abstract views, without
 their inner grid. The chip's own drop comes on top and must fit the chip's budget.
 
@@ -245,10 +247,10 @@ What differs between the revisions
 The drop revision is the base with the channel-power unit (``rtsa_chanpower``, Desman-RTSA specification, Channel
 power) and its register decoding. Ports, pins, outline, macros, supply grid, clocks, resets, port budgets and test
 ports are the same. Software sees the differences below; the figures are from the final databases of eco-base3 and
-release2, and power from the sign-off run release2k.
+rel11b, and power from the sign-off runs release2k (base) and rel11b (drop).
 
 ==================================  ==============================  ======================================
-item                                base (eco-base3)                drop (release2)
+item                                base (eco-base3)                drop (rel11b)  
 ==================================  ==============================  ======================================
 registers 0x0100 to 0x01FF          every access answered ERROR     channel-power registers (Desman-RTSA
                                                                     interface, Channel-power registers);
@@ -256,14 +258,14 @@ registers 0x0100 to 0x01FF          every access answered ERROR     channel-powe
 interrupt sources on ``irq``        ``IRQ_STATUS & IRQ_ENABLE``     also ``CHAN_IRQ_STATUS &
                                                                     CHAN_IRQ_ENABLE`` (band limits, result)
 cells synthesized (flat)            41,671                          45,185
-cells placed, with tree and fill    55,715                          60,781
+cells placed, with tree and fill    55,715                          58,546
   aside
-standard-cell area                  947,068 um2                     1,038,927 um2
-utilization (specification's        52.0%                           57.0%
+standard-cell area                  947,068 um2                     1,002,705 um2
+utilization (specification's        52.0%                           55.0%
   definition)
 flip-flops in the scan chains       7,090                           7,811
-power on the workload               40.9 mW                         42.4 mW
-clk_core mean latency, slow         2.390 ns                        2.400 ns
+power on the workload               40.9 mW                         36.7 mW
+clk_core mean latency, slow         2.390 ns                        2.321 ns
 ==================================  ==============================  ======================================
 
 A chip that is built for one revision and takes the other keeps the same floorplan, pins and straps, but must read
@@ -309,14 +311,14 @@ netlist with the kit's libraries, reads the SPEF and the hand-off constraints of
 Liberty model in a session of its own. The check then compares, port by port, the model's setup, hold and
 clock-to-output with the block's own timing under the model's conditions (no derates, no uncertainty, every port at
 0 ns against its clock), within 10 ps. It also compares the port slack under the hand-off constraints with the slack
-under the block's own constraints, within 10 ps. On eco-base3 (base) and release2 (drop) every view passed (``CHECK
+under the block's own constraints, within 10 ps. On eco-base3 (base) and rel11 (drop) every view passed (``CHECK
 VIEWS PASS``; the drop column gives model error, port slacks and constraint error):
 
 =====  =======  ====  ===========  ===========  ================  ================
 mode   corner   arcs  model error  port slacks  constraint error  drop
 =====  =======  ====  ===========  ===========  ================  ================
-func   each     251   1.0 ps       355          1.6 ps            0.8, 355, 1.3 ps
-shift  each     275   1.1 ps       380          1.6 ps            0.8, 380, 1.3 ps
+func   each     251   1.0 ps       355          1.6 ps            0.9, 355, 2.4 ps
+shift  each     275   1.1 ps       380          1.6 ps            0.9, 380, 2.4 ps
 =====  =======  ====  ===========  ===========  ================  ================
 
 The check must fail on a bad view. ``make views-faults`` runs it on a copy of the views with the func fast Liberty

@@ -42,8 +42,10 @@ Of the drop's 91,859 um2 over the base, the synthesized netlist brings 62,232 um
 them in the unit, and 19 more clock gates), about 2,300 um2 less than the unit's own synthesis because flat
 synthesis shares some of its logic. The layout adds 29,627 um2 more: the scan versions of the 721 flip-flops
 (10,494 um2), repair buffers (6,891), hold cells (4,935), gate copies and their buffers (5,129), tree buffers
-(789), diodes (713) and resizing (639). The drop's own ECO adds 156 um2 over its two passes (four buffers, four
-diodes and three resized cells in func, two hold buffers in shift, from its logs and the class counts).
+(789), diodes (713) and resizing (639). By pass, from the logs (their totals agree with the class counts): the flow's final repair
+adds 4,533 um2 to the base and 5,550 um2 to the drop (long-net buffers, repair, diodes, scan input delays), the
+flow's ECO 1,121 and 1,462 um2 (SRAM input buffers, port clock buffers, hold buffers), and the drop's own ECO
+127 um2 in func (four buffers, four diodes, three resized cells) and 29 um2 in shift (two hold buffers).
 
 The largest single item that the flow adds in both revisions is the clock-gate structure. The tree stage makes
 one copy of a gate, with its own ``sg13g2_buf_4``, for every group of at most 8 of its registers within 60 um,

@@ -72,3 +72,7 @@ run did not reach that stage.
    61, dropeco-release2, drop's ECO in both modes (release2; drop sign-off not finished), +0.102, 0.000, +0.053, 0, 0, "1,038,927", Release run release2
    62, release2s, "make signoff at 5a394cf on release2's build: both sign-offs (SIGNOFF PASS base and drop), own scripts of both; figures of the drop, sign-off's default Liberty", +0.241, 0.000, +0.065, 0, 0, "1,038,927", Release sign-off runs release2s and release2k
    63, release2k, "make signoff at 7e459dd on release2's build, sign-off reading the kit's Liberty: both sign-offs (SIGNOFF PASS base and drop), own scripts of both; figures of the drop", +0.102, 0.000, +0.053, 0, 0, "1,038,927", Release sign-off runs release2s and release2k
+   64, cts-s150b8L, clock tree (release2's placed drop; gate groups within 150 um through buf_8; eight other settings in the record), +0.018, 0.000, +0.065, -, -, "984,972", Drop area by class and the clock-gate groups
+   65, grt-s150b8L, global routing, -0.067, -0.234, +0.045, 0, -, "995,848", Drop area by class and the clock-gate groups
+   66, rel11, "make signoff at 5d765b6 from an empty build folder, both revisions side by side: base SIGNOFF PASS, drop passes all but the record check; figures of the drop", +0.200, 0.000, +0.040, 0, 0, "1,002,705", Release runs rel11 and rel11b
+   67, rel11b, "make signoff at 5fea3b2 from an empty build folder, both revisions side by side (2 h 32 min): SIGNOFF PASS base and drop, own scripts of both; figures of the drop", +0.200, 0.000, +0.040, 0, 0, "1,002,705", Release runs rel11 and rel11b
