@@ -42,6 +42,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set threshold 0.45
 set setup_margin 0.1
 
+# Hold is repaired to 60 ps. With 30 ps, rel11b's drop signed off at +0.040 ns on a capture buffer's data input at
+# the fast corner, under release 1.0's +0.043 ns.
+set hold_margin 0.06
+
 # Pins and places of every signal net, to find the nets that the ECO touches
 proc net_shapes {} {
   set shapes {}
@@ -161,7 +165,7 @@ if {$count} {
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 }
-repair_hold 0.03
+repair_hold $hold_margin
 if {$count} {
   unset_dont_touch [get_cells $buffers]
 }
