@@ -154,5 +154,5 @@ layout's part went. The flow gives every clock gate one copy and one ``sg13g2_bu
 of its registers within 60 um, and in the drop that made 1,809 copies, 82,056 um2 or 4.5 points of the outline,
 more than half of them for one or two registers. The drop's groups now span up to 150 um and are driven by a
 ``sg13g2_buf_8``, which keeps the sink slew under 70 ps at the typical corner. That gives 946 copies, and the
-drop's release run rel11b ends at 1,002,705 um2 of cells, 55.0% of the frozen outline and 17,500 um2 under the
+drop's release run rel11d ends at 1,002,850 um2 of cells, 55.0% of the frozen outline and 17,350 um2 under the
 budget, with 45,185 synthesized cells. The unit's logic stayed as synthesized.
