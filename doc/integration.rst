@@ -8,9 +8,9 @@ interface, and the floorplan and clock trees in Desman-RTSA floorplan and clocki
 
 Every figure below is read from the routed final database of a revision by ``make views`` (the figures and views
 reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. The base revision's figures come from run
-eco-base3, whose databases the release runs release1, release2, rel11 and rel11b rebuilt with the same figures,
-and the drop revision's from run rel11b (its final layout after its own ECO, ``build/drop/eco``, laid out by
-``make signoff`` at 5fea3b2; the views were written from rel11's databases, which rel11b rebuilt byte for byte).
+eco-base3, whose databases the release runs release1, release2, rel11, rel11b and rel11d rebuilt with the same
+figures, and the drop revision's from run rel11d (its final layout after its own ECO, ``build/drop/eco``, laid out
+by ``make signoff`` at c385b42, with the views written in that run's build folder).
 Release 1.0's drop (run release2) had another clock tree, so its views must not be mixed with these. The
 drop adds no port, and the floorplan comparison (``make drop-compare``) found its outline, rows, pins and macros
 identical to the base's, so "same" in a drop column means equal to the base's figure.
@@ -19,7 +19,7 @@ Outline and pins
 ----------------
 
 ================================  ========================  ================
-item                              base (eco-base3)          drop (rel11b)  
+item                              base (eco-base3)          drop (rel11d)  
 ================================  ========================  ================
 die                               2,252.16 x 1,428.84 um    same
 core, inside the die              2,211.84 x 1,383.48 um    same
@@ -92,7 +92,7 @@ hclk      typical   0.302  0.283  0.321  0.311 / 0.327
 hclk      fast      0.206  0.193  0.220  0.210 / 0.221
 ========  ========  =====  =====  =====  =========================
 
-The drop revision (run rel11b) has its own tree, built by the same flow on its own placement, with wider groups
+The drop revision (run rel11d) has its own tree, built by the same flow on its own placement, with wider groups
 behind its clock gates (Desman-RTSA floorplan and clocking):
 
 ========  ========  =====  =====  =====  =========================
@@ -160,17 +160,17 @@ delays use the early latency. For example, at the slow corner ``s_iq_tdata`` get
 delay of 3.9 - 2.529 = 1.371 ns (maximum) and -2.252 ns (minimum). A chip whose interface registers are off the
 balance point loses the difference from the budget.
 
-With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and rel11b):
+With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and rel11d):
 
 ======  ========  =============  ===========  ==================  =================
 mode    corner    setup slack    hold slack   drop setup slack    drop hold slack
 ======  ========  =============  ===========  ==================  =================
-func    slow      +0.280         +0.132       +0.201              +0.049
-func    typical   +1.574         +0.103       +1.657              +0.064
-func    fast      +2.186         +0.014       +2.256              +0.041
-shift   slow      +23.076        +0.132       +22.925             +0.049
-shift   typical   +23.243        +0.070       +23.149             +0.064
-shift   fast      +23.329        +0.014       +23.274             +0.041
+func    slow      +0.280         +0.132       +0.201              +0.065
+func    typical   +1.574         +0.103       +1.657              +0.068
+func    fast      +2.186         +0.014       +2.256              +0.061
+shift   slow      +23.076        +0.132       +22.925             +0.065
+shift   typical   +23.243        +0.070       +23.149             +0.068
+shift   fast      +23.329        +0.014       +23.274             +0.060
 ======  ========  =============  ===========  ==================  =================
 
 Test
@@ -188,7 +188,7 @@ chain    flops    clk_core  hclk    lockup latch
 6, 7     886      886       0
 =======  =======  ========  ======  ===========================
 
-The drop's chains hold its 7,811 flip-flops (run rel11b), on the same ports and with the same lockup latch:
+The drop's chains hold its 7,811 flip-flops (run rel11d), on the same ports and with the same lockup latch:
 
 ==========  =======  ========  ======  ===========================
 chain       flops    clk_core  hclk    lockup latch
@@ -225,8 +225,8 @@ its net. The block's static IR-drop analysis assumes one VDD and one VSS strap e
 um above the block's lower edge and each VSS strap 50 um above a VDD strap, so the chip's grid over the block must
 be at least that dense. With ideal supplies at those crossings (435 for VDD and 420 for VSS, as sign-off reads
 ``signoff/desman_rtsa.power.toml``), the sign-off run release2k (on the base's final layout of release2, the same as
-eco-base3's and rel11b's) gave a static drop of 1.41 mV (0.118%) on VDD and 1.78 mV (0.148%) on VSS; on the drop's
-final layout of rel11b, 1.34 mV (0.112%) and 2.01 mV (0.167%). These figures are estimates. The power behind them comes from a workload simulation
+eco-base3's and rel11d's) gave a static drop of 1.41 mV (0.118%) on VDD and 1.78 mV (0.148%) on VSS; on the drop's
+final layout of rel11d, 1.34 mV (0.112%) and 2.00 mV (0.167%). These figures are estimates. The power behind them comes from a workload simulation
 at the typical corner only, and the SRAMs are represented by their Liberty power and their abstract views, without
 their inner grid. The chip's own drop comes on top and must fit the chip's budget.
 
@@ -247,10 +247,10 @@ What differs between the revisions
 The drop revision is the base with the channel-power unit (``rtsa_chanpower``, Desman-RTSA specification, Channel
 power) and its register decoding. Ports, pins, outline, macros, supply grid, clocks, resets, port budgets and test
 ports are the same. Software sees the differences below; the figures are from the final databases of eco-base3 and
-rel11b, and power from the sign-off runs release2k (base) and rel11b (drop).
+rel11d, and power from the sign-off runs release2k (base) and rel11d (drop).
 
 ==================================  ==============================  ======================================
-item                                base (eco-base3)                drop (rel11b)  
+item                                base (eco-base3)                drop (rel11d)  
 ==================================  ==============================  ======================================
 registers 0x0100 to 0x01FF          every access answered ERROR     channel-power registers (Desman-RTSA
                                                                     interface, Channel-power registers);
@@ -258,9 +258,9 @@ registers 0x0100 to 0x01FF          every access answered ERROR     channel-powe
 interrupt sources on ``irq``        ``IRQ_STATUS & IRQ_ENABLE``     also ``CHAN_IRQ_STATUS &
                                                                     CHAN_IRQ_ENABLE`` (band limits, result)
 cells synthesized (flat)            41,671                          45,185
-cells placed, with tree and fill    55,715                          58,546
+cells placed, with tree and fill    55,715                          58,556
   aside
-standard-cell area                  947,068 um2                     1,002,705 um2
+standard-cell area                  947,068 um2                     1,002,850 um2
 utilization (specification's        52.0%                           55.0%
   definition)
 flip-flops in the scan chains       7,090                           7,811

@@ -76,3 +76,6 @@ run did not reach that stage.
    65, grt-s150b8L, global routing, -0.067, -0.234, +0.045, 0, -, "995,848", Drop area by class and the clock-gate groups
    66, rel11, "make signoff at 5d765b6 from an empty build folder, both revisions side by side: base SIGNOFF PASS, drop passes all but the record check; figures of the drop", +0.200, 0.000, +0.040, 0, 0, "1,002,705", Release runs rel11 and rel11b
    67, rel11b, "make signoff at 5fea3b2 from an empty build folder, both revisions side by side (2 h 32 min): SIGNOFF PASS base and drop, own scripts of both; figures of the drop", +0.200, 0.000, +0.040, 0, 0, "1,002,705", Release runs rel11 and rel11b
+   68, rel11c, "make signoff at 60db751 from an empty build folder on a new machine: base SIGNOFF PASS and own scripts, its databases release2's; drop through its ECO with rel11b's figures (flow's timing), stopped before the drop's sign-off", +0.200, 0.000, +0.040, 0, 0, "1,002,705", Drop hold margin and release run rel11d
+   69, dropeco-exp12, "drop's ECO with a hold margin of 60 ps on rel11c's routed drop; sign-off's timing groups and the recording run", +0.200, 0.000, +0.061, 0, 0, "1,002,850", Drop hold margin and release run rel11d
+   70, rel11d, "make signoff at c385b42 from an empty build folder, both revisions side by side: SIGNOFF PASS base and drop, own scripts of both; then make views and views-faults in its build folder; figures of the drop", +0.200, 0.000, +0.061, 0, 0, "1,002,850", Drop hold margin and release run rel11d
