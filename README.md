@@ -70,7 +70,7 @@ Figures name the run in `runs/` that gave them.
 
 | target | required | base (rel11d; the same layout and figures as release 1.0 and eco-base3) | drop (rel11d) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.220 ns (sign-off; func slow, typical, fast +0.220, +1.546, +2.171 ns; shift +23.06, +23.24, +23.33 ns) | +0.200 ns (sign-off; func slow, typical, fast +0.200, +1.626, +2.241 ns; shift +22.90, +23.14, +23.27 ns; release 1.0 +0.102 ns) |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.220 ns (sign-off; func slow, typical, fast +0.220, +1.546, +2.171 ns; shift +23.06, +23.24, +23.33 ns) | +0.200 ns (sign-off; func slow, typical, fast +0.200, +1.627, +2.241 ns; shift +22.90, +23.14, +23.27 ns; release 1.0 +0.102 ns) |
 | hold | >= 0 with 50 ps uncertainty | +0.013 ns at the fast corner (func and shift; slow +0.131, typical +0.102 ns func, +0.069 ns shift) | +0.061 ns at the fast corner (func and shift; slow +0.064, typical +0.067 ns; release 1.0 +0.043 ns, rel11b +0.040 ns) |
 | port registers | within 500 ps of the mean clock arrival | 0.293 ns at the slow corner, 0 of 107 over (`hclk` 0.011 ns, 0 of 89; 0.439 ns over the 1,749 port registers of shift, against 1.5 ns). The layout figures count 115 (widest spread 0.769 ns in late arrivals): the 107 and the eight scan chains' last flops, because they take every port with a `clk_core` delay while sign-off takes only the ports that func still times, and `scan_out` is a false path in func. No chip budget rests on the eight; the latest, chain 7's tail at 0.439 ns off the mean, is the register that sign-off's shift figure names | 0.229 ns at the slow corner, 0 of 107 over (`hclk` 0.143 ns, 0 of 89; 0.407 ns over the 2,441 port registers of shift, against 1.5 ns). The layout figures count the same 115 (widest spread 0.301 ns), the eight chain tails lying inside the range of the 107 |
 | clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 70.27 ps, 0 of 7,091 pins over | latency 2.522 ns, skew over all registers 0.937 ns (release 1.0 1.257 ns); sink slew 67.83 ps, 0 of 7,812 pins over |
