@@ -32,17 +32,10 @@ export GROWTH ?= 12
 # Global placement target density
 export PLACE_DENSITY ?= 0.55
 
-# Clock-gate copies: each drives its group of at most 8 registers within this span (um) through one buffer.
-# Groups of the base take part in the far-sink pass after the tree (1), and late leaves move up their branch by
-# any amount (empty overshoot).
-export CLOCK_GATE_SPAN ?= 60.0
-export CLOCK_GATE_BUFFER ?= sg13g2_buf_4
-export CLOCK_GATE_FAR_SINKS ?= 1
-export LATE_LEAF_OVERSHOOT ?=
-
-# Repair margins after the tree and at global route (ns)
+# Repair margins after the tree and at global route (ns), and the hold margin of the final stage and its ECO
 export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.08
+export FINAL_HOLD_MARGIN ?= 0.06
 
 # Global route capacity taken off Metal2, Metal3, Metal4 and Metal5. The lower layers keep more back for the
 # detailed router, which spends most of its time on crowded Metal2 and Metal3 pin access. With 0.65 and 0.5 the
@@ -95,13 +88,12 @@ INPUTS_floorplan = $(SETUP) flow/plan.tcl $(FLOORPLAN_SCRIPT) $(FLOORPLAN_FROM)
 INPUTS_pdn = $(SETUP) flow/pdn.tcl
 VARS_place = $(PLACE_DENSITY) $(FLOW_SDC)
 INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(FLOW_SDC_FILES) $(filter-out flow/place.tcl,$(PLACE_SCRIPT))
-VARS_cts = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_BUFFER) $(CLOCK_GATE_FAR_SINKS) \
-  $(LATE_LEAF_OVERSHOOT)
+VARS_cts = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN)
 INPUTS_cts = $(SETUP) flow/eco.tcl flow/cts.tcl $(FLOW_SDC_FILES)
 VARS_grt = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
 INPUTS_grt = $(SETUP) flow/grt.tcl $(FLOW_SDC_FILES)
 INPUTS_route = $(SETUP) flow/route.tcl
-VARS_final = $(FLOW_SDC) $(SHIFT_SDC)
+VARS_final = $(FLOW_SDC) $(SHIFT_SDC) $(FINAL_HOLD_MARGIN)
 INPUTS_final = $(SETUP) flow/eco.tcl flow/extract.tcl flow/final.tcl flow/eco_final.tcl flow/final_timing.tcl $(SDC_FILES)
 INPUTS_gds = flow/gds.py flow/layout_image.py
 INPUTS_check_flow = $(SETUP) flow/plan.tcl flow/check_flow.tcl $(SDC_FILES)

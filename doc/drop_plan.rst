@@ -150,9 +150,9 @@ Layout against the budget
 -------------------------
 
 Sorting release2's cells by class (runs record, Drop area by class and the clock-gate groups) showed where the
-layout's part went. The flow gives every clock gate one copy and one ``sg13g2_buf_4`` for each group of at most 8
-of its registers within 60 um, and in the drop that made 1,809 copies, 82,056 um2 or 4.5 points of the outline,
-more than half of them for one or two registers. The drop's groups now span up to 150 um and are driven by a
-``sg13g2_buf_8``, which keeps the sink slew under 70 ps at the typical corner. That gives 946 copies, and the
+layout's part went. Release 1.0's flow gave every clock gate one copy and one ``sg13g2_buf_4`` for each group of
+at most 8 of its registers within 60 um, and in the drop that made 1,809 copies, 82,056 um2 or 4.5 points of the
+outline, more than half of them for one or two registers. The groups now span up to 150 um in both revisions and
+are driven by a ``sg13g2_buf_8``, which keeps the sink slew under 70 ps at the typical corner. That gives 946 copies, and the
 drop's release run rel11d ends at 1,002,850 um2 of cells, 55.0% of the frozen outline and 17,350 um2 under the
 budget, with 45,185 synthesized cells. The unit's logic stayed as synthesized.

@@ -102,10 +102,10 @@ Clocks
 ``clk_core`` and ``hclk`` each get their own tree, with at most 8 loads on any buffer or gate because of the
 kit's fanout limit, clock nets included. Each unit's clock gate (``sg13g2_slgcp_1`` behind ``rtsa_clock_gate``)
 is copied before the tree is built, one copy beside every group of at most 8 of its registers, so the gates sit at
-the ends of the tree and ``scan_en`` drives their test enables. Each copy drives its group through one buffer. In
-the base a group spans at most 60 um and the buffer is a ``sg13g2_buf_4``. The drop takes groups of up to 150 um
-with a ``sg13g2_buf_8``, which needs about half the copies (946 against 1,809 at 60 um) at a sink slew under 70 ps
-at the typical corner. The tree builder then balances the gated branches
+the ends of the tree and ``scan_en`` drives their test enables. Each copy drives its group through one buffer, a
+``sg13g2_buf_8``, and a group spans at most 150 um. That keeps the sink slew under 70 ps at the typical corner
+with about half the copies that release 1.0's groups of 60 um behind a ``sg13g2_buf_4`` needed (942 against 1,683
+in the base, 946 against 1,809 in the drop). The tree builder then balances the gated branches
 against the free-running one with a chain of ``sg13g2_buf_8`` at the root of the free-running branch. The result is
 an insertion delay of about 3.3 to 3.8 ns at the slow corner (1.4 to 1.8 ns at the fast corner), which is long but
 costs little because the port budgets and the SRAM clocks count from the registers' mean arrival.
@@ -113,8 +113,8 @@ costs little because the port budgets and the SRAM clocks count from the registe
 The SRAM clock pins leave the clock net before the tree is built. Afterwards each SRAM gets a buffer of the leaf
 kind, driven from the nearest tree net that clocks it 0.3 ns ahead of the registers' mean at the slow corner,
 which gives the read data (5.0 to 5.3 ns) a little more time and reduces the hold fixes on the SRAM inputs.
-Leaf buffers whose registers arrive more than 0.15 ns after the median move up their branch (in the drop, only to a
-net that makes them at most 0.15 ns earlier than needed). Clock nets over the
+Leaf buffers whose registers arrive more than 0.15 ns after the median move up their branch, only to a net that
+makes them at most 0.15 ns earlier than needed. Clock nets over the
 fanout limit get a copy of their driver beside the extra loads.
 
 After the tree the constraints are read again, so that the port budgets count from the mean clock arrival, and

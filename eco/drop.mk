@@ -60,17 +60,12 @@ drop-function: $(DROP_DESIGN)
 # between persistence banks 6 and 7, on Metal3 and Metal5, so the drop takes a little less off those two layers.
 DROP_ROUTE_ADJUSTMENT ?= 0.5 0.35 0.15 0.1
 
-# Clock-gate copies by groups of 8 registers within 150 um, each through a buf_8, in place of the base's 60 um
-# and buf_4: release2's drop spent 82,056 um2 on 1,809 copies and their buffers, 1,046 of them for one or two
-# registers, where 150 um gives 946 copies, 55 of them that small. The gate groups stay out of the far-sink pass, and late
-# leaves move up by at most 0.15 ns more than they need.
-DROP_CLOCK_GATE_SPAN ?= 150
-DROP_CLOCK_GATE_BUFFER ?= sg13g2_buf_8
-DROP_LATE_LEAF_OVERSHOOT ?= 0.15
+# The flow's final stage and its ECO repair the drop's hold to 30 ps, as in release 1.1, and the drop's own ECO
+# takes it to 60 ps.
+DROP_FINAL_HOLD_MARGIN ?= 0.03
 DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) \
   FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/2_pdn.odb PLACE_SCRIPT=eco/drop_place.tcl \
-  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" CLOCK_GATE_SPAN=$(DROP_CLOCK_GATE_SPAN) \
-  CLOCK_GATE_BUFFER=$(DROP_CLOCK_GATE_BUFFER) CLOCK_GATE_FAR_SINKS=0 LATE_LEAF_OVERSHOOT=$(DROP_LATE_LEAF_OVERSHOOT)
+  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" FINAL_HOLD_MARGIN=$(DROP_FINAL_HOLD_MARGIN)
 
 .PHONY: drop-flow drop-layout drop-eco drop-compare drop-checks drop-signoff
 

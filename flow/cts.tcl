@@ -8,15 +8,16 @@ set block [ord::get_db_block]
 # Clock gates
 # A gate with many registers gets a tree of its own, which the tree builder balances against the free branches
 # only coarsely (register arrivals spread over 1.1 ns at the slow corner). Each gate is cloned instead, one copy
-# beside every group of at most 8 of its registers within CLOCK_GATE_SPAN (60 um in the base), and the copies
-# are leaves of the main tree. The gate is a size-1 cell whose output would slew about 0.2 ns into eight clock
-# pins, so each copy drives its group through one buffer placed with it. The tree builder is given the root nets
-# alone and builds nothing below a copy. Groups by count alone reached across the die for scattered registers
-# (a buf_4 with four loads slewed 204 ps at the typical corner in eco-base1), hence the bound on their span.
-# The drop takes 150 um with a buf_8, which halves the copies and stays under 70 ps at the typical corner.
+# beside every group of at most 8 of its registers within 150 um, and the copies are leaves of the main tree.
+# The gate is a size-1 cell whose output would slew about 0.2 ns into eight clock pins, so each copy drives its
+# group through a buf_8 placed with it. The tree builder is given the root nets alone and builds nothing below a
+# copy. Groups by count alone reached across the die for scattered registers (a buf_4 with four loads slewed
+# 204 ps at the typical corner in eco-base1), hence the bound on their span. Release 1.0 took 60 um with a
+# buf_4, which left about 1,000 copies with one or two registers; 150 um with a buf_8 halves the copies and
+# stays under 70 ps at the typical corner.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set gate_buffer [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
-set gate_span $::env(CLOCK_GATE_SPAN)
+set gate_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_span 150
 set gates [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $gate_master ? $inst : [continue]}}]
 set clones 0
 set copy_buffers {}
@@ -99,8 +100,8 @@ clock_tree_synthesis -clk_nets {clk_core hclk} -sink_clustering_enable -sink_clu
 step_done clock_tree_synthesis
 
 # Far sinks
-# The groups of the gate copies are bounded by their span already; with CLOCK_GATE_FAR_SINKS at 0 they are left
-# out here, since a wide group would otherwise get a second buffer level on its outer registers.
+# The groups of the gate copies are bounded by their span already, so they are left out here, since a wide
+# group would otherwise get a second buffer level on its outer registers.
 # The tree builder's branch buffers also drive the sinks that no leaf cluster took, wherever these lie: in
 # eco-base2 the branch buffers at y = 538 um, above persistence bank 5, clocked read flops of that bank 320 um
 # below them (nets of 430 to 570 um), and after the ECO split one such pin slewed 247 ps at the typical corner
@@ -124,7 +125,7 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  if {!$::env(CLOCK_GATE_FAR_SINKS) && [dict exists $copy_buffers [[$driver getInst] getName]]} {
+  if {[dict exists $copy_buffers [[$driver getInst] getName]]} {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -291,8 +292,9 @@ step_done sram_clocks
 # the median, beyond the 300 ps that sign-off allows registers on port paths. Each leaf whose registers arrive
 # more than 0.15 ns late moves up its branch, to the nearest net that arrives earlier by that much and has a
 # load to spare. Arrivals are the slow corner's late ones. A move up a long branch can overshoot by far (in
-# release2's drop, leaves 0.18 to 0.23 ns late went 0.70 ns up and became the earliest registers), so with
-# LATE_LEAF_OVERSHOOT set a leaf moves only to a net at most that much earlier than it needs.
+# release2's drop, leaves 0.18 to 0.23 ns late went 0.70 ns up and became the earliest registers), so a leaf
+# moves only to a net at most 0.15 ns earlier than it needs. In the base, that bound moved 40 leaves and left hold
+# at -0.205 ns before repair, where no bound moved 51 and left -0.688 ns.
 proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
@@ -311,7 +313,7 @@ foreach pin [all_registers -clock_pins] {
   dict lappend by_leaf [get_full_name [get_cells -of_objects $driver]] $arrival
 }
 set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-set overshoot [expr {[info exists ::env(LATE_LEAF_OVERSHOOT)] ? $::env(LATE_LEAF_OVERSHOOT) : ""}]
+set overshoot 0.15
 set moved 0
 set out [open $reports/4_cts_late_leaves.txt w]
 puts $out [format "register median %.3f ns" $median]
@@ -335,7 +337,7 @@ dict for {name values} $by_leaf {
       break
     }
     if {$start - $arrival >= $late - 0.05 && [llength [$net getITerms]] < 8} {
-      if {$overshoot eq "" || $start - $arrival <= $late + $overshoot} {
+      if {$start - $arrival <= $late + $overshoot} {
         set target $net
       }
       break

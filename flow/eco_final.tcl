@@ -348,7 +348,7 @@ puts "hold cells made plain buffers between the inputs and the moved registers: 
 
 # Slew, hold and setup after the edits
 repair_electrical
-repair_hold 0.03
+repair_hold $::env(FINAL_HOLD_MARGIN)
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_passes 200
 buffer_sram_inputs 0.45
 

@@ -64,7 +64,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
 puts "long nets buffered: $long_nets"
 repair_electrical
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_passes 200
-repair_hold 0.03
+repair_hold $::env(FINAL_HOLD_MARGIN)
 
 # Scan inputs
 # Hold from a scan input to the first register of its chain is timed in shift mode only, which the functional
