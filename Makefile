@@ -37,6 +37,11 @@ export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.08
 export FINAL_HOLD_MARGIN ?= 0.06
 
+# The ECO on the extracted final database in both modes (flow/eco_extracted.tcl) ends the final stage (1); the
+# drop runs it as a stage of its own instead (0)
+FINAL_EXTRACTED_ECO ?= 1
+FINAL_ECO_SETUP_MARGIN ?= 0.25
+
 # Global route capacity taken off Metal2, Metal3, Metal4 and Metal5. The lower layers keep more back for the
 # detailed router, which spends most of its time on crowded Metal2 and Metal3 pin access. With 0.65 and 0.5 the
 # router still had overflow after 64 extra iterations.
@@ -93,8 +98,9 @@ INPUTS_cts = $(SETUP) flow/eco.tcl flow/cts.tcl $(FLOW_SDC_FILES)
 VARS_grt = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
 INPUTS_grt = $(SETUP) flow/grt.tcl $(FLOW_SDC_FILES)
 INPUTS_route = $(SETUP) flow/route.tcl
-VARS_final = $(FLOW_SDC) $(SHIFT_SDC) $(FINAL_HOLD_MARGIN)
-INPUTS_final = $(SETUP) flow/eco.tcl flow/extract.tcl flow/final.tcl flow/eco_final.tcl flow/final_timing.tcl $(SDC_FILES)
+VARS_final = $(FLOW_SDC) $(SHIFT_SDC) $(FINAL_HOLD_MARGIN) $(FINAL_EXTRACTED_ECO) $(FINAL_ECO_SETUP_MARGIN) $(ROUTE_ADJUSTMENT)
+INPUTS_final = $(SETUP) flow/eco.tcl flow/extract.tcl flow/final.tcl flow/eco_final.tcl flow/eco_extracted.tcl \
+  flow/final_timing.tcl $(SDC_FILES)
 INPUTS_gds = flow/gds.py flow/layout_image.py
 INPUTS_check_flow = $(SETUP) flow/plan.tcl flow/check_flow.tcl $(SDC_FILES)
 VARS_check_floorplan = $(VARS_floorplan)
@@ -142,8 +148,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_grt.odb $(STAMPS)/route.digest
 	$(call TIME,route) $(OPENROAD) -log $(LOG)/route.log flow/route.tcl > $(LOG)/route.out
 
 # Repair on extracted parasitics, fill, the final database, DEF and netlist, then an ECO on the extracted final
-# database (port-register clocks, SRAM input slew) and the timing of both modes on extracted parasitics.
-# Extraction runs in sessions of its own, because it drops the router's patches.
+# database (port-register clocks, SRAM input slew), the ECO on its extracted result in each mode (SRAM input slew,
+# setup, hold to 60 ps) and the timing of both modes on extracted parasitics. Extraction runs in sessions of its
+# own, because it drops the router's patches.
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(STAMPS)/final.digest
 	$(call TIME,extract_route) env EXTRACT_STAGE=5_route \
 	  $(OPENROAD) -log $(LOG)/extract_route.log flow/extract.tcl > $(LOG)/extract_route.out
@@ -153,6 +160,12 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(STAMPS)/final.digest
 	$(call TIME,eco) $(OPENROAD) -log $(LOG)/eco.log flow/eco_final.tcl > $(LOG)/eco.out
 	$(call TIME,extract_eco) env EXTRACT_STAGE=6_final \
 	  $(OPENROAD) -log $(LOG)/extract_eco.log flow/extract.tcl > $(LOG)/extract_eco.out
+	if [ "$(FINAL_EXTRACTED_ECO)" = 1 ]; then for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(FLOW_SDC) || echo $(SHIFT_SDC)); \
+	  $(call TIME,eco_$$mode) env ECO_FROM=$(BUILD) ECO_SDC=$$sdc ECO_PREFIX=final_eco ECO_SETUP_MARGIN=$(FINAL_ECO_SETUP_MARGIN) \
+	    $(OPENROAD) -log $(LOG)/eco_$$mode.log flow/eco_extracted.tcl > $(LOG)/eco_$$mode.out || exit 1; \
+	  $(call TIME,extract_eco_$$mode) env EXTRACT_STAGE=6_final \
+	    $(OPENROAD) -log $(LOG)/extract_eco_$$mode.log flow/extract.tcl > $(LOG)/extract_eco_$$mode.out || exit 1; done; fi
 	$(call TIME,final_func) env TIMING_SDC=$(FLOW_SDC) \
 	  $(OPENROAD) -log $(LOG)/final_func.log flow/final_timing.tcl > $(LOG)/final_func.out
 	$(call TIME,final_shift) env TIMING_SDC=$(SHIFT_SDC) \

@@ -65,7 +65,8 @@ DROP_ROUTE_ADJUSTMENT ?= 0.5 0.35 0.15 0.1
 DROP_FINAL_HOLD_MARGIN ?= 0.03
 DROP_FLOW = $(MAKE) --no-print-directory DESIGN=$(DROP_DESIGN) BUILD=$(DROP_BUILD) \
   FLOORPLAN_SCRIPT=eco/drop_floorplan.tcl FLOORPLAN_FROM=$(abspath $(BUILD))/2_pdn.odb PLACE_SCRIPT=eco/drop_place.tcl \
-  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" FINAL_HOLD_MARGIN=$(DROP_FINAL_HOLD_MARGIN)
+  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" FINAL_HOLD_MARGIN=$(DROP_FINAL_HOLD_MARGIN) \
+  FINAL_EXTRACTED_ECO=0
 
 .PHONY: drop-flow drop-layout drop-eco drop-compare drop-checks drop-signoff
 
@@ -78,15 +79,15 @@ drop-layout: $(DROP_DESIGN)
 	$(DROP_FLOW) synth final
 	$(MAKE) --no-print-directory drop-eco
 
-# The drop's own ECO on the flow's final database (eco/drop_eco.tcl: SRAM inputs that a cell drives over a long
-# new wire, setup and hold in func mode, then hold in shift mode on its own extracted result), in a folder of its
+# The drop's own ECO on the flow's final database (flow/eco_extracted.tcl: SRAM inputs that a cell drives over a
+# long new wire, setup and hold in func mode, then hold in shift mode on its own extracted result), in a folder of its
 # own, with the extraction, both modes' timing (the shift constraints of the drop), the stream-out and the picture
 # of its result. Its result is the drop's final layout.
 DROP_ECO := $(DROP)/eco
 DROP_ECO_LOG := $(DROP_ECO)/logs
 DROP_ECO_ENV := env BUILD_DIR=$(DROP_ECO)
 DROP_ECO_TIME = /usr/bin/time -f '%e s' -o $(DROP_ECO_LOG)/$(1).time
-DROP_ECO_INPUTS = $(SETUP) flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/layout_image.py eco/drop_eco.tcl \
+DROP_ECO_INPUTS = $(SETUP) flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/layout_image.py flow/eco_extracted.tcl \
   $(FLOW_SDC_FILES) $(DROP_SHIFT_SDC)
 
 $(DROP_ECO)/stamps/eco.digest: FORCE
@@ -96,14 +97,14 @@ $(DROP_ECO)/stamps/eco.digest: FORCE
 
 $(DROP_ECO)/6_final.odb: $(DROP_BUILD)/6_final.odb $(DROP_ECO)/stamps/eco.digest
 	@mkdir -p $(DROP_ECO_LOG)
-	$(call DROP_ECO_TIME,eco) $(DROP_ECO_ENV) ECO_FROM=$(DROP_BUILD) ECO_SDC=$(FLOW_SDC) \
+	$(call DROP_ECO_TIME,eco) $(DROP_ECO_ENV) ECO_FROM=$(DROP_BUILD) ECO_SDC=$(FLOW_SDC) ECO_PREFIX=drop_eco ECO_SETUP_MARGIN=0.1 \
 	  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
-	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco.log eco/drop_eco.tcl > $(DROP_ECO_LOG)/eco.out
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco.log flow/eco_extracted.tcl > $(DROP_ECO_LOG)/eco.out
 	$(call DROP_ECO_TIME,extract) $(DROP_ECO_ENV) EXTRACT_STAGE=6_final \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/extract.log flow/extract.tcl > $(DROP_ECO_LOG)/extract.out
-	$(call DROP_ECO_TIME,eco_shift) $(DROP_ECO_ENV) ECO_FROM=$(DROP_ECO) ECO_SDC=$(DROP_SHIFT_SDC) \
+	$(call DROP_ECO_TIME,eco_shift) $(DROP_ECO_ENV) ECO_FROM=$(DROP_ECO) ECO_SDC=$(DROP_SHIFT_SDC) ECO_PREFIX=drop_eco ECO_SETUP_MARGIN=0.1 \
 	  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
-	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco_shift.log eco/drop_eco.tcl > $(DROP_ECO_LOG)/eco_shift.out
+	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco_shift.log flow/eco_extracted.tcl > $(DROP_ECO_LOG)/eco_shift.out
 	$(call DROP_ECO_TIME,extract_shift) $(DROP_ECO_ENV) EXTRACT_STAGE=6_final \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/extract_shift.log flow/extract.tcl > $(DROP_ECO_LOG)/extract_shift.out
 	$(call DROP_ECO_TIME,final_func) $(DROP_ECO_ENV) TIMING_SDC=$(FLOW_SDC) \

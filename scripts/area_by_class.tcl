@@ -216,7 +216,7 @@ proc classify_database {label odb netlist} {
       set class flops
     } elseif {$master_name eq "sg13g2_slgcp_1"} {
       set class clock_gates
-    } elseif {[regexp {^(sram_input_buffer|sram_output_buffer|drop_eco_buffer)} $name] ||
+    } elseif {[regexp {^(sram_input_buffer|sram_output_buffer|drop_eco_buffer|final_eco_buffer)} $name] ||
               [string match *_slew_* $name]} {
       set class eco_buffers
     } elseif {[regexp {_buffer(_split_\d+)*$} $name] && [string match sg13g2_buf_* $master_name]} {

@@ -1,12 +1,13 @@
-# Drop revision: ECO on the flow's final database for SRAM inputs that a cell drives over a long new wire, and for
-# setup on the extracted parasitics
+# ECO on the extracted final database: SRAM inputs that a cell drives over a long new wire, setup, and hold to
+# 60 ps
 #
 # The flow's last ECO repairs hold after its edits, and its hold cells are new nets, which have no extracted
 # parasitics in that session. In drop3 it hung data inputs of capture buffers 2 and 3 on hold delay cells
 # (sg13g2_dlygate4sd2_1) 340 to 460 um away, which the extraction after the ECO then read at up to 1.23 ns of slew
-# against the SRAM pins' 0.595 ns. This stage reads the extracted final database, gives every such net, and every
-# net over a slew limit, a buf_8 beside its driver, so that the driver keeps its short wire and the buffer drives
-# the long one.
+# against the SRAM pins' 0.595 ns, and in the base (trial gates-a) it left capture buffer 3's A_DIN[2] at +0.007 ns
+# of hold at the fast corner where it had repaired to 60 ps. This stage reads the extracted final database, gives
+# every such net, and every net over a slew limit, a buf_8 beside its driver, so that the driver keeps its short
+# wire and the buffer drives the long one.
 #
 # The flow's final stage and ECO repair setup without buffering. In drop4 (placed at 5% overflow) that left the
 # count read of the persistence unit 0.21 ns short at the slow corner, behind a chain of eight small buffers on
@@ -17,11 +18,13 @@
 # missed hold from scan_in[6] by 0.176 ns at the fast corner. So the stage runs twice: in func mode as above, then,
 # after an extraction, in shift mode for hold alone.
 #
-# BUILD_DIR is the ECO's own folder; ECO_FROM is the folder whose 6_final database and SPEF it reads (the flow's
-# for the functional pass, its own for the shift pass); ECO_SDC names the mode's constraints.
+# BUILD_DIR is the folder that the result goes to; ECO_FROM is the folder whose 6_final database and SPEF it reads
+# (the two are one for the base; the drop's ECO has a folder of its own); ECO_SDC names the mode's constraints, and
+# ECO_PREFIX starts the names of its buffers, nets and reports.
 source flow/setup.tcl
 set from $::env(ECO_FROM)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
+set prefix $::env(ECO_PREFIX)
 set_thread_count 8
 
 # The port budgets follow the clock tree's latency, which the constraints take from the timing when they are read,
@@ -40,7 +43,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set threshold 0.45
-set setup_margin 0.1
+
+# Setup is repaired to ECO_SETUP_MARGIN: 0.1 ns in the drop, 0.25 ns in the base, whose s_iq_tvalid path to the
+# capture unit's gate register met 0.16 ns behind a buf_1 port buffer that a 0.1 ns margin left alone.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Hold is repaired to 60 ps. With 30 ps, rel11b's drop signed off at +0.040 ns on a capture buffer's data input at
 # the fast corner, under release 1.0's +0.043 ns.
@@ -63,7 +69,7 @@ proc net_shapes {} {
   return $shapes
 }
 
-report_stage 6_drop_eco_${mode}_before
+report_stage 6_${prefix}_${mode}_before
 
 # Nets with an SRAM input over the threshold at any corner, on the extracted parasitics
 set slow_nets {}
@@ -90,8 +96,8 @@ foreach inst [$block getInsts] {
 # Nets with any pin over its slew limit. The flow's ECO sizes the cells of the nets that it splits without their
 # parasitics, and in drop4 it left a buf_1 (fanout28860) driving eight loads at 2.96 ns against 2.51 ns.
 if {$mode eq "func"} {
-  report_check_types -max_slew -violators > $reports/6_drop_eco_slew.txt
-  set handle [open $reports/6_drop_eco_slew.txt]
+  report_check_types -max_slew -violators > $reports/6_${prefix}_slew.txt
+  set handle [open $reports/6_${prefix}_slew.txt]
   foreach line [split [read $handle] "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> name slew]} {
       continue
@@ -132,13 +138,13 @@ dict for {name pins} $slow_nets {
     }
   }
   if {$driver eq ""} {
-    error "drop ECO: net $name has no driving cell"
+    error "ECO: net $name has no driving cell"
   }
   lassign [$driver getAvgXY] found x y
   set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name drop_eco_buffer_$count -net_name drop_eco_net_$count
+    -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
   lappend lines "$name driven by $driver_name ([[[$driver getInst] getMaster] getName]): [join $pins {, }]"
   incr count
 }
@@ -150,12 +156,12 @@ foreach line $lines {
 # The new buffers (insert_buffer appends a number to the names given)
 set buffers {}
 foreach inst [$block getInsts] {
-  if {[string match drop_eco_buffer_* [$inst getName]] && ![dict exists $masters [$inst getName]]} {
+  if {[string match ${prefix}_buffer_* [$inst getName]] && ![dict exists $masters [$inst getName]]} {
     lappend buffers [$inst getName]
   }
 }
 if {[llength $buffers] != $count} {
-  error "drop ECO: [llength $buffers] new buffers found for $count nets"
+  error "ECO: [llength $buffers] new buffers found for $count nets"
 }
 
 # Setup with buffering, then hold. The SRAM buffers stay as placed.
@@ -212,15 +218,15 @@ dict for {name pins} $after {
 }
 puts "nets routed again: $rerouted"
 global_route -end_incremental
-detailed_route -output_drc $reports/6_drop_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/6_${prefix}_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
 while {[check_antennas] && $round < 2} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $reports/6_drop_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/6_${prefix}_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }
-set antenna_nets [check_antennas -report_file $reports/6_drop_eco_${mode}_antennas.txt]
-step_done drop_eco
+set antenna_nets [check_antennas -report_file $reports/6_${prefix}_${mode}_antennas.txt]
+step_done $prefix
 
 filler_placement $fill_cells
 check_placement -verbose
@@ -228,7 +234,7 @@ global_connect
 save_stage 6_final
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
-set out [open $reports/6_drop_eco_${mode}.txt w]
+set out [open $reports/6_${prefix}_${mode}.txt w]
 puts $out "SRAM input nets over $threshold ns buffered at their driver: $count"
 foreach line $lines {
   puts $out "  $line"
