@@ -46,6 +46,11 @@ added flop and 8.4 um2 for each added logic cell, after scan, tree and repair) t
 of the first synthesis come to about 110,700 um2, which puts the drop at about 55.3% on the base of eco-base1
 (1,006,600 um2 over 1,821,800 um2). Only the drop's own layout will settle the figure.
 
+The routed base of releases 1.0 and 1.1 filled 52.0% of the outline. Release 1.2 gives the base the drop's
+clock-gate groups (see Clocks), which take about 25,000 um2 fewer cells, so the routed base now fills 50.6% (run
+rel12a). The outline stays as frozen from the base netlist at RTL freeze, since both revisions share one outline,
+pin placement and macro placement.
+
 Macros
 ------
 

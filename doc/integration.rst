@@ -7,11 +7,11 @@ and feeds its supply straps from the chip's TopMetal2 grid. The ports and regist
 interface, and the floorplan and clock trees in Desman-RTSA floorplan and clocking.
 
 Every figure below is read from the routed final database of a revision by ``make views`` (the figures and views
-reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. The base revision's figures come from run
-eco-base3, whose databases the release runs release1, release2, rel11, rel11b and rel11d rebuilt with the same
-figures, and the drop revision's from run rel11d (its final layout after its own ECO, ``build/drop/eco``, laid out
-by ``make signoff`` at c385b42, with the views written in that run's build folder).
-Release 1.0's drop (run release2) had another clock tree, so its views must not be mixed with these. The
+reports in ``VIEWS/REVISION/reports/``), unless a sign-off run is named. Both revisions' figures come from run
+rel12a, ``make signoff`` at 2962443, with the views written in that run's build folder. For the drop that is its
+final layout after its own ECO (``build/drop/eco``), whose databases equal run rel11d's (release 1.1) byte for
+byte. Release 1.2's base has a new clock tree, the drop's structure, and release 1.0's drop (run release2) had
+another one too, so views of earlier releases must not be mixed with these. The
 drop adds no port, and the floorplan comparison (``make drop-compare``) found its outline, rows, pins and macros
 identical to the base's, so "same" in a drop column means equal to the base's figure.
 
@@ -19,7 +19,7 @@ Outline and pins
 ----------------
 
 ================================  ========================  ================
-item                              base (eco-base3)          drop (rel11d)  
+item                              base (rel12a)             drop (rel12a)  
 ================================  ========================  ================
 die                               2,252.16 x 1,428.84 um    same
 core, inside the die              2,211.84 x 1,383.48 um    same
@@ -29,7 +29,7 @@ margin bottom and top             22.68 um                  same
 
 Every signal pin sits on the die edge, 0.2 um wide and 0.72 um deep, on Metal2 on the north and south edges and on
 Metal3 on the west and east edges. Positions are measured along the edge from the die's lower left corner (x on the
-north and south edges, y on the west and east edges), run eco-base3.
+north and south edges, y on the west and east edges), run rel12a.
 
 ==============  ====  ====  =====  ======  ======================  ================
 pins            dir   bits  edge   layer   position (um)           drop
@@ -79,21 +79,21 @@ Each clock has a built tree inside the block, so the chip sees a long clock late
 registers. The chip must balance the registers that talk to the block's ports to the mean of this latency. The
 table gives the mean arrival at the block's registers after the clock pin, with no driver in front of the pin, and
 the means of the early and late arrivals under the 5% derates (hand-off constraints), first for the base (run
-eco-base3):
+rel12a):
 
 ========  ========  =====  =====  =====  =========================
 clock     corner    mean   early  late   model tree path min / max
 ========  ========  =====  =====  =====  =========================
-clk_core  slow      2.390  2.252  2.529  1.675 / 2.878
-clk_core  typical   1.505  1.414  1.595  1.057 / 1.857
-clk_core  fast      1.008  0.945  1.070  0.707 / 1.287
-hclk      slow      0.479  0.449  0.508  0.486 / 0.511
-hclk      typical   0.302  0.283  0.321  0.311 / 0.327
-hclk      fast      0.206  0.193  0.220  0.210 / 0.221
+clk_core  slow      2.383  2.243  2.522  1.628 / 2.992
+clk_core  typical   1.499  1.408  1.589  1.036 / 1.898
+clk_core  fast      1.002  0.940  1.065  0.694 / 1.298
+hclk      slow      0.485  0.455  0.515  0.495 / 0.516
+hclk      typical   0.306  0.286  0.325  0.315 / 0.331
+hclk      fast      0.208  0.195  0.222  0.211 / 0.224
 ========  ========  =====  =====  =====  =========================
 
-The drop revision (run rel11d) has its own tree, built by the same flow on its own placement, with wider groups
-behind its clock gates (Desman-RTSA floorplan and clocking):
+The drop revision (run rel12a) has its own tree, built by the same flow and the same clock-gate groups on its own
+placement (Desman-RTSA floorplan and clocking):
 
 ========  ========  =====  =====  =====  =========================
 clock     corner    mean   early  late   model tree path min / max
@@ -106,8 +106,8 @@ hclk      typical   0.205  0.190  0.220  0.185 / 0.298
 hclk      fast      0.139  0.129  0.149  0.123 / 0.200
 ========  ========  =====  =====  =====  =========================
 
-A chip that takes both revisions balances each to its own figures: the drop's ``clk_core`` mean is 69 ps earlier
-and its ``hclk`` mean 158 ps earlier than the base's at the slow corner.
+A chip that takes both revisions balances each to its own figures: the drop's ``clk_core`` mean is 62 ps earlier
+and its ``hclk`` mean 164 ps earlier than the base's at the slow corner.
 
 All figures are in ns and are the same in both modes. The Liberty models also carry the clock tree path of their
 earliest and latest register (the last column), which is not the point to balance to. A clock tree tool that takes
@@ -156,28 +156,28 @@ In operation ``rst_core_n`` and ``scan_in`` carry no budget. Both are bounded to
 The hand-off constraints write each budget against the block's clock port, moved by the latency above. A maximum
 input delay is the budget plus the late latency, and a maximum output delay is the budget less it. The minimum
 delays use the early latency. For example, at the slow corner ``s_iq_tdata`` gets an input delay of
-3.2 + 2.529 = 5.729 ns (maximum) and 0 + 2.252 = 2.252 ns (minimum) against ``clk_core``, and ``trigger`` an output
-delay of 3.9 - 2.529 = 1.371 ns (maximum) and -2.252 ns (minimum). A chip whose interface registers are off the
+3.2 + 2.522 = 5.722 ns (maximum) and 0 + 2.243 = 2.243 ns (minimum) against ``clk_core``, and ``trigger`` an output
+delay of 3.9 - 2.522 = 1.378 ns (maximum) and -2.243 ns (minimum). A chip whose interface registers are off the
 balance point loses the difference from the budget.
 
-With the hand-off constraints the block's own timing at the pins is, in ns (runs eco-base3 and rel11d):
+With the hand-off constraints the block's own timing at the pins is, in ns (run rel12a):
 
 ======  ========  =============  ===========  ==================  =================
 mode    corner    setup slack    hold slack   drop setup slack    drop hold slack
 ======  ========  =============  ===========  ==================  =================
-func    slow      +0.280         +0.132       +0.201              +0.065
-func    typical   +1.574         +0.103       +1.657              +0.068
-func    fast      +2.186         +0.014       +2.256              +0.061
-shift   slow      +23.076        +0.132       +22.925             +0.065
-shift   typical   +23.243        +0.070       +23.149             +0.068
-shift   fast      +23.329        +0.014       +23.274             +0.060
+func    slow      +0.354         +0.217       +0.201              +0.065
+func    typical   +1.533         +0.141       +1.657              +0.068
+func    fast      +2.161         +0.062       +2.256              +0.061
+shift   slow      +23.080        +0.217       +22.925             +0.065
+shift   typical   +23.246        +0.141       +23.149             +0.068
+shift   fast      +23.331        +0.062       +23.274             +0.060
 ======  ========  =============  ===========  ==================  =================
 
 Test
 ----
 
 Full scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``, which hold all 7,090 flip-flops of the block
-(run eco-base3):
+(run rel12a):
 
 =======  =======  ========  ======  ===========================
 chain    flops    clk_core  hclk    lockup latch
@@ -188,7 +188,7 @@ chain    flops    clk_core  hclk    lockup latch
 6, 7     886      886       0
 =======  =======  ========  ======  ===========================
 
-The drop's chains hold its 7,811 flip-flops (run rel11d), on the same ports and with the same lockup latch:
+The drop's chains hold its 7,811 flip-flops (run rel12a), on the same ports and with the same lockup latch:
 
 ==========  =======  ========  ======  ===========================
 chain       flops    clk_core  hclk    lockup latch
@@ -204,14 +204,14 @@ Chain 5 starts with every ``hclk`` flop and passes into ``clk_core`` through ``s
 synchronizer, so that the tester drives the core reset straight from ``rst_core_n``. In operation both must be held
 low. The shift constraints leave hold from ``hclk`` into ``clk_core`` untimed, because the lockup latch holds its
 bit while ``hclk`` is high, for half a shift cycle (25 ns). The chip's skew between the two clock pins in shift must
-stay well inside that, less the block's own difference between the two trees (1.911 ns at the slow corner).
+stay well inside that, less the block's own difference between the two trees (1.898 ns at the slow corner).
 
 Power
 -----
 
 The standard cells take their supply from Metal1 followpins. Vertical TopMetal1 straps cross the whole block from
 the bottom edge to the top edge and are its supply pins. Each SRAM gets horizontal Metal5 straps over its own supply
-pins, which meet the TopMetal1 straps above. TopMetal2 is left entirely to the chip (run eco-base3):
+pins, which meet the TopMetal1 straps above. TopMetal2 is left entirely to the chip (run rel12a):
 
 =====  ======  ======  =======  ==============================  ================
 net    straps  width   pitch    first strap from the left edge  drop
@@ -224,9 +224,9 @@ The chip feeds the block from horizontal TopMetal2 straps, with a via wherever a
 its net. The block's static IR-drop analysis assumes one VDD and one VSS strap every 100 um, the first VDD strap 25
 um above the block's lower edge and each VSS strap 50 um above a VDD strap, so the chip's grid over the block must
 be at least that dense. With ideal supplies at those crossings (435 for VDD and 420 for VSS, as sign-off reads
-``signoff/desman_rtsa.power.toml``), the sign-off run release2k (on the base's final layout of release2, the same as
-eco-base3's and rel11d's) gave a static drop of 1.41 mV (0.118%) on VDD and 1.78 mV (0.148%) on VSS; on the drop's
-final layout of rel11d, 1.34 mV (0.112%) and 2.00 mV (0.167%). These figures are estimates. The power behind them comes from a workload simulation
+``signoff/desman_rtsa.power.toml``), sign-off in run rel12a gave a static drop of 1.26 mV (0.105%) on VDD and
+1.20 mV (0.100%) on VSS on the base's final layout, and on the drop's (the same as rel11d's), 1.34 mV (0.112%) and
+2.00 mV (0.167%). These figures are estimates. The power behind them comes from a workload simulation
 at the typical corner only, and the SRAMs are represented by their Liberty power and their abstract views, without
 their inner grid. The chip's own drop comes on top and must fit the chip's budget.
 
@@ -246,11 +246,11 @@ What differs between the revisions
 
 The drop revision is the base with the channel-power unit (``rtsa_chanpower``, Desman-RTSA specification, Channel
 power) and its register decoding. Ports, pins, outline, macros, supply grid, clocks, resets, port budgets and test
-ports are the same. Software sees the differences below; the figures are from the final databases of eco-base3 and
-rel11d, and power from the sign-off runs release2k (base) and rel11d (drop).
+ports are the same. Software sees the differences below; the figures are from the final databases and sign-off of
+run rel12a.
 
 ==================================  ==============================  ======================================
-item                                base (eco-base3)                drop (rel11d)  
+item                                base (rel12a)                   drop (rel12a)  
 ==================================  ==============================  ======================================
 registers 0x0100 to 0x01FF          every access answered ERROR     channel-power registers (Desman-RTSA
                                                                     interface, Channel-power registers);
@@ -258,14 +258,14 @@ registers 0x0100 to 0x01FF          every access answered ERROR     channel-powe
 interrupt sources on ``irq``        ``IRQ_STATUS & IRQ_ENABLE``     also ``CHAN_IRQ_STATUS &
                                                                     CHAN_IRQ_ENABLE`` (band limits, result)
 cells synthesized (flat)            41,671                          45,185
-cells placed, with tree and fill    55,715                          58,556
+cells placed, with tree and fill    54,223                          58,556
   aside
-standard-cell area                  947,068 um2                     1,002,850 um2
-utilization (specification's        52.0%                           55.0%
+standard-cell area                  922,107 um2                     1,002,850 um2
+utilization (specification's        50.6%                           55.0%
   definition)
 flip-flops in the scan chains       7,090                           7,811
-power on the workload               40.9 mW                         36.7 mW
-clk_core mean latency, slow         2.390 ns                        2.321 ns
+power on the workload               36.1 mW                         36.7 mW
+clk_core mean latency, slow         2.383 ns                        2.321 ns
 ==================================  ==============================  ======================================
 
 A chip that is built for one revision and takes the other keeps the same floorplan, pins and straps, but must read
@@ -311,14 +311,14 @@ netlist with the kit's libraries, reads the SPEF and the hand-off constraints of
 Liberty model in a session of its own. The check then compares, port by port, the model's setup, hold and
 clock-to-output with the block's own timing under the model's conditions (no derates, no uncertainty, every port at
 0 ns against its clock), within 10 ps. It also compares the port slack under the hand-off constraints with the slack
-under the block's own constraints, within 10 ps. On eco-base3 (base) and rel11 (drop) every view passed (``CHECK
+under the block's own constraints, within 10 ps. On rel12a's base and rel11's drop every view passed (``CHECK
 VIEWS PASS``; the drop column gives model error, port slacks and constraint error):
 
 =====  =======  ====  ===========  ===========  ================  ================
 mode   corner   arcs  model error  port slacks  constraint error  drop
 =====  =======  ====  ===========  ===========  ================  ================
-func   each     251   1.0 ps       355          1.6 ps            0.9, 355, 2.4 ps
-shift  each     275   1.1 ps       380          1.6 ps            0.9, 380, 2.4 ps
+func   each     251   1.1 ps       355          1.3 ps            0.9, 355, 2.4 ps
+shift  each     275   1.1 ps       380          1.3 ps            0.9, 380, 2.4 ps
 =====  =======  ====  ===========  ===========  ================  ================
 
 The check must fail on a bad view. ``make views-faults`` runs it on a copy of the views with the func fast Liberty

@@ -79,3 +79,10 @@ run did not reach that stage.
    68, rel11c, "make signoff at 60db751 from an empty build folder on a new machine: base SIGNOFF PASS and own scripts, its databases release2's; drop through its ECO with rel11b's figures (flow's timing), stopped before the drop's sign-off", +0.200, 0.000, +0.040, 0, 0, "1,002,705", Drop hold margin and release run rel11d
    69, dropeco-exp12, "drop's ECO with a hold margin of 60 ps on rel11c's routed drop; sign-off's timing groups and the recording run", +0.200, 0.000, +0.061, 0, 0, "1,002,850", Drop hold margin and release run rel11d
    70, rel11d, "make signoff at c385b42 from an empty build folder, both revisions side by side: SIGNOFF PASS base and drop, own scripts of both; then make views and views-faults in its build folder; figures of the drop", +0.200, 0.000, +0.061, 0, 0, "1,002,850", Drop hold margin and release run rel11d
+   71, cts-gates-a, "clock tree on rel11d's placed base with the drop's gate groups (150 um, buf_8, no far-sink pass, late leaves within 0.15 ns); gates-b without that bound, gates-c with 0.10 ns, gates-d with 100 um in the record", +0.058, 0.000, +0.076, -, -, "905,418", "Base clock-gate groups, hold margin and release run rel12a"
+   72, grt-gates-a, global routing, +0.014, 0.000, +0.069, 0, -, "915,610", "Base clock-gate groups, hold margin and release run rel12a"
+   73, grt-gates-b, "global routing without the late-leaf bound", -0.055, -0.078, -0.082, 0, -, "916,401", "Base clock-gate groups, hold margin and release run rel12a"
+   74, final-gates-a, "final stage and the flow's ECO with hold to 60 ps; three SRAM inputs over their slew limit", +0.161, 0.000, +0.007, 0, 0, "921,918", "Base clock-gate groups, hold margin and release run rel12a"
+   75, final-gates-e1, "gates-a with the ECO on the extracted database, setup margin 0.1 ns", +0.163, 0.000, +0.062, 0, 0, "922,100", "Base clock-gate groups, hold margin and release run rel12a"
+   76, final-gates-e, "gates-a with the ECO on the extracted database, setup margin 0.25 ns; sign-off's recording run and a whole sign-off run", +0.355, 0.000, +0.063, 0, 0, "922,107", "Base clock-gate groups, hold margin and release run rel12a"
+   77, rel12a, "make signoff at 2962443 from an empty build folder, both revisions side by side: SIGNOFF PASS base and drop, own scripts of both; then make views, views-faults and area in its build folder; figures of the base", +0.355, 0.000, +0.063, 0, 0, "922,107", "Base clock-gate groups, hold margin and release run rel12a"

@@ -11,81 +11,103 @@ power).
 
 ![layout](runs/layout.png)
 
-The routed base revision in the frozen outline (run eco-base3, rebuilt by release1 and release2): the 16 macros
-with their Metal5 straps, the main region in the north, the capture buffers in the south-west, and the
-persistence banks and FFT delays in the south-east. The drop's layout (run rel11d) is
-`runs/layout-drop-rel11d.png`.
+The routed base revision in the frozen outline (run rel12a): the 16 macros with their Metal5 straps, the main
+region in the north, the capture buffers in the south-west, and the persistence banks and FFT delays in the
+south-east. The drop's layout (run rel11d, which rel12a rebuilt byte for byte) is `runs/layout-drop-rel11d.png`.
 
-## Release 1.1
+## Release 1.2
 
-This is version 1.1: both revisions are signed off by one uninterrupted `make signoff` from a clean checkout with
-an empty build folder, with the project's own scripts passing on both. The base is release 1.0's, database for
-database; the drop has a new clock-gate structure that takes it from 57.0% to 55.0% of the frozen outline, within
-its 56% budget. The RTL of the base is frozen, the drop's RTL, bench and constraints are patches in `eco/`, and
-the outline is frozen at 4,608 sites by 366 rows (core 2,211.84 x 1,383.48 um, die 2,252.16 x 1,428.84 um,
-3,217,976 um2).
+This is version 1.2: both revisions are signed off by one uninterrupted `make signoff` from a clean checkout with
+an empty build folder (run rel12a, at 2962443), with the project's own scripts passing on both. Both revisions now
+build their clock trees the same way, and the base's final stage ends with the ECO on the extracted database that
+the drop has had since release 1.1. The drop is release 1.1's, database for database. The RTL of the base is
+frozen, the drop's RTL, bench and constraints are patches in `eco/`, and the outline is frozen at 4,608 sites by
+366 rows (core 2,211.84 x 1,383.48 um, die 2,252.16 x 1,428.84 um, 3,217,976 um2).
 
 | revision | verdict | run, commit |
 |---|---|---|
-| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | rel11d: `make signoff` from an empty build folder at c385b42; every database as in release 1.0 (release2) |
-| drop | **signed off**: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts, floorplan comparison and floorplan checks pass | rel11d, the same run; the drop laid out beside the base from the base's grid database |
+| base | **signed off**: `SIGNOFF PASS desman_rtsa-base`, 30 checks passed; own scripts pass | rel12a: `make signoff` from an empty build folder at 2962443 |
+| drop | **signed off**: `SIGNOFF PASS desman_rtsa-drop`, 31 checks passed; own scripts, floorplan comparison and floorplan checks pass | rel12a, the same run; every database of the drop equal to rel11d's (release 1.1) |
 
-How the verdicts were made (records "Release runs rel11 and rel11b" and "Drop hold margin and release run
-rel11d"): `make signoff` at 5d765b6 (rel11) built both revisions side by side from an empty build folder, the
-drop's new figures were recorded (5fea3b2), and `make signoff` at that commit (rel11b) signed both off in 2 hours
-32 minutes. Its drop held hold to +0.040 ns, 3 ps under release 1.0's margin, so the drop's ECO now repairs hold
-to 60 ps in place of 30 ps. On a copy of the routed drop (trial exp12) that added 10 hold cells and lifted the
-drop's hold to +0.061 ns, and the drop's figures were recorded from it (c385b42). `make signoff` at c385b42 then
-ran from an empty build folder on this machine (rel11d): 3 hours 19 minutes (11,951 s) on a shared machine, exit status 0. The base's databases equal
-release2's byte for byte, and the drop's equal exp12's. `SIGNOFF PASS desman_rtsa-base` (30 checks) and `SIGNOFF
-PASS desman_rtsa-drop` (31 checks, the record check's 16 figures as recorded, the frozen outline, ports, pins and
-pin order included), and every own step passed on both: scan shift, four-state reset, trigger latency (6 cycles)
-and layout figures, and for the drop the floorplan comparison (outline, 192 pins and 16 macros identical) and the
-floorplan checks (densest main-region bin 71.9% against 72%). `make views` then wrote and checked both
-revisions' hand-off views in rel11d's build folder (`CHECK VIEWS PASS` on both), and `make views-faults` caught
-both planted faults on each. Excerpt: `runs/release-1.1-signoff.txt`.
+What changed in the base (record "Base clock-gate groups, hold margin and release run rel12a"):
 
-The drop's area (records "Drop area by class and the clock-gate groups" and "Release runs rel11 and rel11b"): the
-tree stage gave every clock gate one copy and one `sg13g2_buf_4` per group of at most 8 registers within 60 um,
-1,809 copies in release2's drop, more than half of them for one or two registers. The drop's groups now span up
-to 150 um through a `sg13g2_buf_8`, stay out of the far-sink pass, and late leaves move up their branch by at
-most 0.15 ns more than they need. That gives 946 copies, saves 36,077 um2 against release2 (1,002,850 um2 of
-cells, 55.0%), narrows the skew over all registers from 1.257 to 0.937 ns, lifts setup from +0.102 to +0.200 ns
-and cuts the workload power from 42.4 to 36.7 mW. The base keeps its 60 um groups (the new parameters default to
-release 1.0's values).
+- Clock gates. Each gate copy now drives a group of up to 150 um through a `sg13g2_buf_8`, the groups stay out of
+  the far-sink pass, and late leaves move up their branch by at most 0.15 ns more than they need, as in the drop.
+  The four parameters that kept the base on release 1.0's groups (60 um through a `sg13g2_buf_4`) are gone. The
+  base has 942 copies against 1,683, and gates, copies and their buffers take 51,275 um2 against 76,341.
+  Trials on the base's own placement: without the 0.15 ns bound, hold before repair fell from -0.205 to
+  -0.688 ns and global route missed hold; a bound of 0.10 ns changed nothing of note; 100 um groups cost 16,000
+  um2 more.
+- Hold. The final stage and the flow's ECO repair hold to 60 ps (30 ps before), and the base's final stage then
+  runs the drop's ECO on the extracted database (`flow/eco_extracted.tcl`), in func mode with a setup margin of
+  0.25 ns and in shift mode for hold. Without it (trial gates-a) the flow's ECO left capture buffer 3's `A_DIN[2]`
+  at +0.007 ns of hold and three capture-buffer data inputs at up to 0.95 ns of slew against 0.60, because its
+  hold cells are new nets with no extracted parasitics. Hold was raised by repair, not at its cause.
+
+| base figure (sign-off) | release 1.1 (rel11d) | release 1.2 (rel12a) |
+|---|---|---|
+| setup func slow / typical / fast | +0.220 / +1.546 / +2.171 ns | +0.355 / +1.506 / +2.145 ns |
+| hold func slow / typical / fast | +0.131 / +0.102 / +0.013 ns | +0.216 / +0.140 / +0.063 ns |
+| power on the workload (clock) | 40.86 mW (25.63 mW) | 36.07 mW (20.83 mW) |
+| standard-cell area, cells placed | 947,068 um2, 55,715 | 922,107 um2, 54,223 |
+| utilization (layout figures) | 52.0% | 50.6% |
+| clk_core latency, skew over all registers | 2.632 ns, 0.778 ns | 2.621 ns, 0.944 ns |
+| port registers (clk_core, hclk, shift) | 0.293, 0.011, 0.439 ns | 0.353, 0.007, 0.592 ns |
+
+The outline stays as frozen from the base netlist at RTL freeze for 52%, and the base now fills 50.6% of it.
+
+How the verdicts were made: the base's new structure was judged at the tree stage and at global route on the
+base's own placed database (trials gates-a to gates-d), taken through the final stage (gates-a, then gates-e1 and
+gates-e with the ECO on the extracted database), and sign-off ran on gates-e: `SIGNOFF PASS desman_rtsa-base`,
+and a recording run whose figures were committed at 2962443. `make signoff` at that commit then ran from an empty
+build folder (rel12a): 2 hours 50 minutes (10,226 s), exit status 0. Its base databases equal gates-e's, its base synthesis,
+floorplan and grid databases equal rel11d's, and every database of the drop equals rel11d's. `SIGNOFF PASS
+desman_rtsa-base` (30 checks) and `SIGNOFF PASS desman_rtsa-drop` (31 checks, the record check's 16 figures as
+recorded, the frozen outline, ports, pins and pin order included), and every own step passed on both: scan shift,
+four-state reset, trigger latency (6 cycles) and layout figures, and for the drop the floorplan comparison
+(outline, 192 pins and 16 macros identical) and the floorplan checks (densest main-region bin 71.9% against 72%).
+`make views` then wrote and checked both revisions' hand-off views in rel12a's build folder (`CHECK VIEWS PASS` on
+both), and `make views-faults` caught both planted faults on each. Excerpt: `runs/release-1.2-signoff.txt`.
 
 What is open: the rows of `signoff/pending` (none), then the items that have no row there:
 
-- The smallest margin of the block stays the base's hold at the fast corner, +0.013 ns (a persistence bank's
-  address register to its counts SRAM's `A_ADDR[2]`). A chip that adds clock uncertainty beyond the block's 50 ps
-  of hold should look at it first. The base is frozen as released, so its ECO's 30 ps margin was not raised.
-- A probe with a stricter reading of the kit's antenna rule (only explicit diodes protect a gate) finds three
-  gates inside counts SRAMs over the cumulative ratio of 200 in each revision: 204 to 210 in the base (release2)
-  and 201.2, 201.3 and 218.1 in the drop (rel11 and exp12). Sign-off's antenna check and the kit's own reading
-  pass them.
+- The base's skew over all registers widened from 0.778 to 0.944 ns, and its port registers in func from 0.293 to
+  0.353 ns at the slow corner (limit 0.5 ns). The record puts it down to the wider groups, whose registers may
+  lie up to 150 um apart, and to the 11 leaves and 11 copies that the late-leaf bound leaves late. The drop has had the same structure since
+  release 1.1 (0.937 ns).
+- One scan chain's last flop is clocked 0.771 ns after the mean at the slow corner (layout figures, late
+  arrivals; sign-off's shift figure is 0.592 ns against 1.5 ns), among the latest registers of the block. It
+  drives `scan_out`, which only shift times.
+- Hold at the fast corner is +0.063 ns in the base and +0.061 ns in the drop, the margin that repair aims at, on
+  capture buffer 3's inputs and the counts SRAMs of persistence banks 1 and 2 in the base. The SRAM clock
+  arrival against the address registers' was left as it is.
+- A probe with a stricter reading of the kit's antenna rule (only explicit diodes protect a gate) finds two gates
+  inside counts SRAMs over the cumulative ratio of 200 in the base, at 240.8 (bank 1) and 207.9 (bank 5) on the
+  gates-e GDS (204 to 210 in release 1.1's base), and three in the drop, at 201.2 to 218.1. Sign-off's antenna
+  check and the kit's own reading pass them. Diodes on those inputs were not tried.
 
 Figures name the run in `runs/` that gave them.
 
 ## Targets and results
 
-| target | required | base (rel11d; the same layout and figures as release 1.0 and eco-base3) | drop (rel11d) |
+| target | required | base (rel12a) | drop (rel12a; rel11d's databases) |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.220 ns (sign-off; func slow, typical, fast +0.220, +1.546, +2.171 ns; shift +23.06, +23.24, +23.33 ns) | +0.200 ns (sign-off; func slow, typical, fast +0.200, +1.627, +2.241 ns; shift +22.90, +23.14, +23.27 ns; release 1.0 +0.102 ns) |
-| hold | >= 0 with 50 ps uncertainty | +0.013 ns at the fast corner (func and shift; slow +0.131, typical +0.102 ns func, +0.069 ns shift) | +0.061 ns at the fast corner (func and shift; slow +0.064, typical +0.067 ns; release 1.0 +0.043 ns, rel11b +0.040 ns) |
-| port registers | within 500 ps of the mean clock arrival | 0.293 ns at the slow corner, 0 of 107 over (`hclk` 0.011 ns, 0 of 89; 0.439 ns over the 1,749 port registers of shift, against 1.5 ns). The layout figures count 115 (widest spread 0.769 ns in late arrivals): the 107 and the eight scan chains' last flops, because they take every port with a `clk_core` delay while sign-off takes only the ports that func still times, and `scan_out` is a false path in func. No chip budget rests on the eight; the latest, chain 7's tail at 0.439 ns off the mean, is the register that sign-off's shift figure names | 0.229 ns at the slow corner, 0 of 107 over (`hclk` 0.143 ns, 0 of 89; 0.407 ns over the 2,441 port registers of shift, against 1.5 ns). The layout figures count the same 115 (widest spread 0.301 ns), the eight chain tails lying inside the range of the 107 |
-| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.633 ns, skew over all registers 0.778 ns; sink slew 70.27 ps, 0 of 7,091 pins over | latency 2.522 ns, skew over all registers 0.937 ns (release 1.0 1.257 ns); sink slew 67.83 ps, 0 of 7,812 pins over |
+| clk_core setup, slow corner, 5% OCV, 3% uncertainty | 140 MHz, WNS >= 0 | +0.355 ns (sign-off; func slow, typical, fast +0.355, +1.506, +2.145 ns; shift +23.07, +23.24, +23.33 ns; release 1.1 +0.220 ns) | +0.200 ns (sign-off; func slow, typical, fast +0.200, +1.627, +2.241 ns; shift +22.90, +23.14, +23.27 ns) |
+| hold | >= 0 with 50 ps uncertainty | +0.063 ns at the fast corner (func and shift; slow +0.216, typical +0.140 ns; release 1.1 +0.013 ns) | +0.061 ns at the fast corner (func and shift; slow +0.064, typical +0.067 ns) |
+| port registers | within 500 ps of the mean clock arrival | 0.353 ns at the slow corner, 0 of 107 over (`hclk` 0.007 ns, 0 of 89; 0.592 ns over the 1,749 port registers of shift, against 1.5 ns). The layout figures count 115 (widest spread 0.997 ns in late arrivals): the 107 and the eight scan chains' last flops, because they take every port with a `clk_core` delay while sign-off takes only the ports that func still times. The latest of them is a chain tail 0.771 ns after the mean, a port register of shift only (1.5 ns; 0.439 ns in release 1.1) | 0.229 ns at the slow corner, 0 of 107 over (`hclk` 0.143 ns, 0 of 89; 0.407 ns over the 2,441 port registers of shift, against 1.5 ns). The layout figures count the same 115 (widest spread 0.301 ns), the eight chain tails lying inside the range of the 107 |
+| clock | insertion about 2.5 ns at the slow corner; sink slew at most 150 ps at typical | latency 2.621 ns, skew over all registers 0.944 ns; sink slew 66.30 ps, 0 of 7,091 pins over | latency 2.522 ns, skew over all registers 0.937 ns; sink slew 67.83 ps, 0 of 7,812 pins over |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over (sign-off, both modes, three corners) | no pin over (sign-off, both modes, three corners) |
 | scan shift | 20 MHz, eight chains | eight chains of 886 to 887 flops, shift simulation passes | eight chains of 976 to 977 flops, shift simulation passes |
 | FFT output to trigger pin | at most 7 cycles | 6 cycles (trigger latency simulation of the final netlist) | 6 cycles (trigger latency simulation of the final netlist) |
 | throughput | one spectrum per 256 cycles | `spectrum_cycles` 256 | `spectrum_cycles` 256 |
-| static IR drop | 3% per rail | 0.148% (VSS), 0.118% (VDD) with chip straps every 100 um as sources | 0.167% (VSS), 0.112% (VDD) with the same sources |
-| utilization | 52% (base) and near 56% (drop) in the frozen outline | 52.0% (layout figures) | 55.0% (layout figures; 1,002,850 um2 against the budget of 1,020,200 um2) |
+| static IR drop | 3% per rail | 0.100% (VSS), 0.105% (VDD) with chip straps every 100 um as sources | 0.167% (VSS), 0.112% (VDD) with the same sources |
+| utilization | 52% (base) and near 56% (drop) in the frozen outline | 50.6% (layout figures; 52.0% in release 1.1, the outline frozen at RTL freeze) | 55.0% (layout figures; 1,002,850 um2 against the budget of 1,020,200 um2) |
 | size | corrected planned size about 41,700 cells (base), about 45,100 (drop) | 41,671 cells synthesized flat | 45,185 cells synthesized flat |
 | die area | at most 3,218,000 um2 | 3,217,976 um2 | 3,217,976 um2, outline, pins and macros identical (floorplan comparison) |
 | placed density | no main-region bin above 72% (design review DR4) | 67.2% (placed, as `make ci` builds it) | 71.9% (placed, `make drop-checks` in `make signoff`) |
 | routing | no overflow, no DRC | overflow 0, 0 router violations, 0 antenna nets | overflow 0, 0 router violations, 0 antenna nets |
 | DRC, LVS | clean | clean, 862 rules (SRAMs as black boxes in LVS) | clean, 862 rules (SRAMs as black boxes in LVS) |
-| power | reported | 40.9 mW on the workload | 36.7 mW on the workload (release 1.0 42.4 mW) |
+| power | reported | 36.1 mW on the workload (release 1.1 40.9 mW) | 36.7 mW on the workload |
 | bench coverage | 90% lines and branches | 100% and 100% | 100% and 100% (4 points of the unreachable ratio clamp excluded, design review DR19) |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors listed in the record "Surviving mutants") | 28 of 30, 19 of 20 (same survivors) |
 
@@ -94,10 +116,9 @@ Figures name the run in `runs/` that gave them.
 Four scripts of our own run beside sign-off in `make sims` and `make signoff`. The simulations take a netlist or an
 OpenROAD database and end in a PASS or FAIL line with the figure. Each `--fault` option plants a bad input, and the
 check must then end in FAIL. The last runs of all the faults, on the clock-tree database cts-t12-sdc, are in the run
-record "Own checks on the clock-tree database" in `runs/`. In rel11d, on the base's final database (the same as
-release2's and eco-base3's), all four pass: scan shift through 8 chains of 886 to 887 flops, no unknown control
-output after reset, trigger latency 6 cycles, and the layout figures (utilization 52.0%, inside 52% +-2). On the
-drop's final database all four pass too (8 chains of 976 to 977 flops, trigger latency 6 cycles, utilization
+record "Own checks on the clock-tree database" in `runs/`. In rel12a, on the base's final database, all four
+pass: scan shift through 8 chains of 886 to 887 flops, no unknown control output after reset, trigger latency 6
+cycles, and the layout figures (utilization 50.6%, inside 52% +-2). On the drop's final database all four pass too (8 chains of 976 to 977 flops, trigger latency 6 cycles, utilization
 55.0%), and so does `make drop-checks` on the placed drop (71.9% against the 72% bar).
 `scripts/area_by_class.tcl` (`make area`) sorts the cells of both revisions' databases by class at every stage, and
 fails on a missing database or on a cell that no class takes.
@@ -156,10 +177,12 @@ design) and `make drop-signoff`. `build/` may be a link to a cache folder; stage
 from the one whose inputs changed.
 
 The flow's last stage, after detailed routing, repairs on extracted parasitics and reroutes the nets it touched
-(`flow/final.tcl`), and then runs an ECO on the extracted final database (`flow/eco_final.tcl`) for the SRAM pins,
-slow clock nets and the port registers' clocks. `make signoff` from an empty build folder took 2 hours 32 minutes
-in rel11b, which shared the machine with other work for part of its first hour: the base reached GDS in 1 hour 23 minutes and the drop, laid out beside it, in
-1 hour 44 minutes; the base's sign-off then took 28 minutes and the drop's 33. rel11d, which shared the machine
-with other runs for part of its time, took 3 hours 19 minutes. Interrupted, it goes on from the
+(`flow/final.tcl`), then runs an ECO on the extracted final database (`flow/eco_final.tcl`) for the SRAM pins,
+slow clock nets and the port registers' clocks, and in the base an ECO on its extracted result in each mode
+(`flow/eco_extracted.tcl`: SRAM input slew, setup, hold to 60 ps), which the drop runs as a stage of its own.
+`make signoff` from an empty build folder took 2 hours 50 minutes in rel12a, which shared the machine with other
+work for its first 40 minutes: the base reached GDS in 1 hour 31 minutes and the drop, laid out beside it, in 1
+hour 54 minutes; the base's sign-off then took 32 minutes and the drop's 36. rel11b took
+2 hours 32 minutes and rel11d, which shared the machine with other runs, 3 hours 19 minutes. Interrupted, it goes on from the
 first stage whose inputs are not current. Release 1.0 laid the drop out after the base's final database, and the
 6 to 8 hours given for it came from runs that shared the machine with other work.
