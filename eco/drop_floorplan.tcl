@@ -93,7 +93,36 @@ foreach bterm [$block getBTerms] {
     error "drop floorplan: port [$bterm getName] has no pin in the base"
   }
 }
-puts "from the base: [llength [$block getRows]] rows, $macros macros, $pins pins"
+# Spare cells where the base has them, each with its tie nets
+set spares 0
+foreach base_inst [$base getInsts] {
+  if {![string match spare_* [$base_inst getName]]} {
+    continue
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [[$base_inst getMaster] getName]] [$base_inst getName]]
+  foreach base_iterm [$base_inst getITerms] {
+    set base_net [$base_iterm getNet]
+    if {$base_net eq "NULL" || [$base_net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$block findNet [$base_net getName]]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$base_net getName]]
+    }
+    [$inst findITerm [[$base_iterm getMTerm] getName]] connect $net
+  }
+  $inst setOrient [$base_inst getOrient]
+  $inst setOrigin {*}[$base_inst getOrigin]
+  $inst setPlacementStatus [$base_inst getPlacementStatus]
+  $inst setDoNotTouch [$base_inst isDoNotTouch]
+  incr spares
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+puts "from the base: [llength [$block getRows]] rows, $macros macros, $pins pins, $spares spare cells"
 
 report_design_area
 report_plan_utilization $reports/1_floorplan_util.txt

@@ -78,6 +78,10 @@ foreach {side pattern start end} $pin_plan {
 }
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2
 
+# Spare cells at fixed sites
+source flow/spares.tcl
+puts "spares: [place_spares $core_width $core_height] cells"
+
 report_design_area
 report_plan_utilization $reports/1_floorplan_util.txt
 save_stage 1_floorplan

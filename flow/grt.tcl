@@ -3,6 +3,62 @@ source flow/setup.tcl
 load_stage $build/4_cts.odb 1 1
 set_dont_use $dont_use_cells
 
+# Antenna diodes
+# The kit's rule lets a driver's diffusion protect a gate, and by that reading every net passes. Read strictly,
+# only a diode protects, and gates inside the SRAMs then came close to the ratio of 200 or over it. Every SRAM
+# input that logic drives gets a diode beside its pin. So does every input port, whose wire the chip routes.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+proc add_diode {name net x y} {
+  global block core diode_master
+  set diode [odb::dbInst_create $block $diode_master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  $diode setPlacementStatus PLACED
+}
+
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[[$other getInst] getMaster] getName]
+      }
+    }
+    if {[string match sg13g2_tie* $driver]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    add_diode antenna_sram_$sram_diodes $net $x $y
+    incr sram_diodes
+  }
+}
+
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  add_diode antenna_port_$port_diodes $net [$box xMin] [$box yMin]
+  incr port_diodes
+}
+detailed_placement
+global_connect
+puts "antenna diodes: $sram_diodes at SRAM inputs, $port_diodes at input ports"
+step_done antenna_diodes
+
 # Global route
 # A route with any overflow stops the flow
 foreach layer {Metal2 Metal3 Metal4 Metal5} adjustment $::env(ROUTE_ADJUSTMENT) {

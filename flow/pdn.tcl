@@ -8,7 +8,17 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
+
+# global_connect passes over dont_touch cells, so the spares' mark is lifted while it runs
+set spares [lmap inst [[ord::get_db_block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $spares {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+puts "supply pins of [llength $spares] dont_touch cells connected"
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells. The TopMetal1 straps keep the stock IHP platform pitch, and TopMetal2 is left to the chip.

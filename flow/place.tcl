@@ -10,7 +10,7 @@ proc share_ties {master_name port limit} {
   set loads {}
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
+    if {[[$inst getMaster] getName] ne $master_name || [string match spare_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm $port] getNet]

@@ -140,7 +140,9 @@ proc stitch_scan_chains {description {chain_count 8}} {
   set unscanned {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    } elseif {[string match sg13g2_sdf* $master]} {
       lappend flops $inst
     } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
       lappend unscanned [$inst getName]

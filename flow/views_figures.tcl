@@ -216,9 +216,12 @@ for {set index 0} {$index < 64} {incr index} {
     [expr {[dict exists $domains hclk] ? [dict get $domains hclk] : 0}] $latch]
 }
 set scan_flops 0
+set spare_flops 0
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match sg13g2_sdf* [[$inst getMaster] getName]]
+  } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     incr scan_flops
   } elseif {[regexp {^sg13g2_(df|dl|dh)} [[$inst getMaster] getName]] \
     && ![string match *dlygate* [[$inst getMaster] getName]]} {
@@ -226,4 +229,5 @@ foreach inst [$block getInsts] {
   }
 }
 line "scan flops in chains $total, scan flops in the block $scan_flops, other flops and latches $flops"
+line "spare flops out of the chains $spare_flops"
 close $report

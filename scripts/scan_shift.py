@@ -54,7 +54,8 @@ def main():
     netlist = sim.netlist(args.netlist, args.build)
     with open(netlist) as text:
         scan_flops = set(name.lstrip("\\") for name in
-                         re.findall(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\w+)", text.read(), re.M))
+                         re.findall(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\w+)", text.read(), re.M)
+                         if not name.startswith("spare_"))
     described = [flop for chain in chains for flop in chain["flops"]]
     if len(set(described)) != len(described):
         raise sim.SimError(f"{args.chains} names a flop twice")
