@@ -1,6 +1,7 @@
-# Floorplans of two databases: outline, rows, block pins and macros
-# With FLOORPLAN_FAULT set (macro or pin) the script instead writes FLOORPLAN_B as a copy of FLOORPLAN_A with the
-# mask macro moved one site east or the trigger pin one Metal3 track north, which the comparison must report.
+# Floorplans of two databases: outline, rows, block pins, macros and spare cells
+# With FLOORPLAN_FAULT set (macro, pin or spare) the script instead writes FLOORPLAN_B as a copy of FLOORPLAN_A with
+# the mask macro moved one site east, the trigger pin one Metal3 track north or one spare flop one site east, which
+# the comparison must report.
 
 set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : ""}]
 set lines {}
@@ -48,6 +49,17 @@ if {[info exists ::env(FLOORPLAN_FAULT)]} {
       place_pin -pin_name trigger -layer Metal3 -location [list $x $y] \
         -pin_size [list [expr {[$box getDX] / double($units)}] [expr {[$box getDY] / double($units)}]]
     }
+    spare {
+      set inst [$block findInst spare_main_0_sdfrbpq_1_1]
+      if {$inst eq "NULL"} {
+        error "no spare cell spare_main_0_sdfrbpq_1_1 in $::env(FLOORPLAN_A)"
+      }
+      set status [$inst getPlacementStatus]
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + round(0.48 * $units)}] $y
+      $inst setPlacementStatus $status
+    }
     default {
       error "unknown FLOORPLAN_FAULT $::env(FLOORPLAN_FAULT)"
     }
@@ -77,7 +89,7 @@ proc read_floorplan {side path} {
   }
   set block [[$db getChip] getBlock]
   set units [$block getDbUnitsPerMicron]
-  set plan [dict create outline {} row {} pin {} macro {}]
+  set plan [dict create outline {} row {} pin {} macro {} spare {}]
 
   dict set plan outline die [list [box_text [$block getDieArea] $units]]
   dict set plan outline core [list [box_text [$block getCoreArea] $units]]
@@ -109,8 +121,38 @@ proc read_floorplan {side path} {
     }
   }
 
-  note [format "%s %s: %d rows, %d pins, %d macros" $side $path [dict size [dict get $plan row]] \
-    [dict size [dict get $plan pin]] [dict size [dict get $plan macro]]]
+  # Spare cells with the tie kind on each input and the load count on each output
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [microns $units {*}[$inst getLocation]] x y
+    set items [list "[[$inst getMaster] getName] ($x $y) [$inst getOrient] [$inst getPlacementStatus]"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend items "$pin open"
+      } elseif {[$iterm isOutputSignal]} {
+        lappend items "$pin drives [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
+      } else {
+        set drivers {}
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend drivers [[[$other getInst] getMaster] getName]
+          }
+        }
+        lappend items "$pin from [expr {$drivers eq {} ? "no driver" : [join [lsort $drivers] ,]}]"
+      }
+    }
+    dict set plan spare [$inst getName] $items
+  }
+
+  note [format "%s %s: %d rows, %d pins, %d macros, %d spare cells" $side $path [dict size [dict get $plan row]] \
+    [dict size [dict get $plan pin]] [dict size [dict get $plan macro]] [dict size [dict get $plan spare]]]
   return $plan
 }
 
@@ -119,7 +161,7 @@ set plan_b [read_floorplan B $::env(FLOORPLAN_B)]
 
 # Differences by kind
 set differences {}
-foreach kind {outline row pin macro} {
+foreach kind {outline row pin macro spare} {
   set items_a [dict get $plan_a $kind]
   set items_b [dict get $plan_b $kind]
   dict set differences $kind 0
@@ -148,7 +190,8 @@ foreach kind {outline row pin macro} {
 }
 
 if {[tcl::mathop::+ {*}[dict values $differences]] == 0} {
-  finish [format "PASS floorplans identical: %d pins, %d macros" [dict size [dict get $plan_a pin]] \
-    [dict size [dict get $plan_a macro]]]
+  finish [format "PASS floorplans identical: %d pins, %d macros, %d spare cells" [dict size [dict get $plan_a pin]] \
+    [dict size [dict get $plan_a macro]] [dict size [dict get $plan_a spare]]]
 }
-finish [format "FAIL floorplans differ: outline %d, rows %d, pins %d, macros %d" {*}[dict values $differences]]
+finish [format "FAIL floorplans differ: outline %d, rows %d, pins %d, macros %d, spare cells %d" \
+  {*}[dict values $differences]]
