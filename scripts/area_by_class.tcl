@@ -2,8 +2,9 @@
 #
 # Synthesis flattens before mapping, so only registers, gates and SRAMs keep their unit in the name. A logic
 # cell counts as the unit's (AREA_UNIT, default u_chanpower) when everything it feeds through logic belongs to
-# the unit; cells it shares with other units stay in other_logic. Every instance must fall in a class, or the
-# script fails without writing the CSV.
+# the unit; cells it shares with other units stay in other_logic. Spare cells (spare_*, their ties included) are
+# sorted out first, and count in the utilization like any other standard cell. Every instance must fall in a class,
+# or the script fails without writing the CSV.
 
 source flow/config.tcl
 
@@ -73,7 +74,7 @@ proc netlist_masters {path} {
   return $masters
 }
 
-set classes {flops unit_logic other_logic clock_gates gate_buffers clock_tree_buffers hold_cells repair_buffers
+set classes {spares flops unit_logic other_logic clock_gates gate_buffers clock_tree_buffers hold_cells repair_buffers
   eco_buffers diodes ties fill_tap_decap}
 
 proc sequential {master_name} {
@@ -162,6 +163,9 @@ proc classify_database {label odb netlist} {
   set other_sinks {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[$master isBlock] || [sequential [$master getName]] || [$master getName] eq "sg13g2_slgcp_1"} {
       if {[string match "$unit.*" [$inst getName]]} {
         lappend unit_sinks $inst
@@ -206,7 +210,9 @@ proc classify_database {label odb netlist} {
       fail "$label: $master_name ($name) has no LEF size"
     }
     set class ""
-    if {$type in {CORE_SPACER CORE_WELLTAP} || [regexp {^sg13g2_(fill|decap)_} $master_name]} {
+    if {[string match spare_* $name]} {
+      set class spares
+    } elseif {$type in {CORE_SPACER CORE_WELLTAP} || [regexp {^sg13g2_(fill|decap)_} $master_name]} {
       set class fill_tap_decap
     } elseif {$type eq "CORE_ANTENNACELL" || $master_name eq "sg13g2_antennanp"} {
       set class diodes
