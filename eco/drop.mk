@@ -167,3 +167,20 @@ area:
 	env AREA_CSV=$(AREA_CSV) AREA_DATABASES="$(foreach stage,$(AREA_STAGES),base_$(stage)=$(BUILD)/$(stage).odb,$(BUILD)/synth.v) \
 	  $(foreach stage,$(AREA_STAGES),drop_$(stage)=$(DROP_BUILD)/$(stage).odb,$(DROP_BUILD)/synth.v) \
 	  drop_eco=$(DROP_ECO)/6_final.odb,$(DROP_BUILD)/synth.v" $(OPENROAD) scripts/area_by_class.tcl
+
+# Spare cells of each revision by group and kind, with their distance from the registers
+# (scripts/spare_report.tcl), on the final databases unless SPARE_STAGE names another stage. The drop is reported
+# once its database exists.
+SPARE_STAGE ?= 6_final
+SPARE_REPORTS := build/spares
+SPARE_DROP_DB = $(if $(filter 6_final,$(SPARE_STAGE)),$(DROP_ECO),$(DROP_BUILD))/$(SPARE_STAGE).odb
+.PHONY: spares
+spares:
+	@test -f $(BUILD)/$(SPARE_STAGE).odb || { echo "spares: no base database $(BUILD)/$(SPARE_STAGE).odb"; exit 1; }
+	@mkdir -p $(SPARE_REPORTS)
+	@status=0; for item in base=$(BUILD)/$(SPARE_STAGE).odb drop=$(SPARE_DROP_DB); do \
+	  IFS== read revision odb <<< "$$item"; \
+	  if [ $$revision = drop ] && [ ! -f $$odb ]; then echo "drop: no database $$odb, not reported"; continue; fi; \
+	  env SPARE_DB=$$odb SPARE_REPORT=$(SPARE_REPORTS)/$$revision.txt $(OPENROAD) \
+	    -log $(SPARE_REPORTS)/$$revision.log scripts/spare_report.tcl > /dev/null || status=1; \
+	  grep -E '^(PASS|FAIL)' $(SPARE_REPORTS)/$$revision.txt | sed "s/^/$$revision: /"; done; exit $$status
