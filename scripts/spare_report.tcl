@@ -1,5 +1,4 @@
 # Spare cells of a laid-out database by group and kind, and their distance from the registers
-# (SPARE_DB, SPARE_REPORT; SPARE_FAULT=open or placed spoils one spare cell in memory before the checks)
 
 set report_path [expr {[info exists ::env(SPARE_REPORT)] ? $::env(SPARE_REPORT) : "build/spares/spares.txt"}]
 set lines {}
@@ -52,8 +51,12 @@ if {![llength $spares]} {
 # Planted faults
 if {[info exists ::env(SPARE_FAULT)]} {
   set inst [$block findInst spare_main_0_nand2_1_0]
+  if {$inst eq "NULL"} {
+    error "no spare cell spare_main_0_nand2_1_0 in $::env(SPARE_DB)"
+  }
   switch -- $::env(SPARE_FAULT) {
     open {
+      # OpenDB refuses to disconnect a dont_touch cell or net, so the marks are lifted for the change
       $inst setDoNotTouch 0
       [[$inst findITerm B] getNet] setDoNotTouch 0
       [$inst findITerm B] disconnect
@@ -197,8 +200,14 @@ line [format "%-16s %6s %10s" kind cells "area (um2)"]
 foreach kind [lsort [dict keys $kinds]] {
   line [format "%-16s %6d %10.2f" $kind [dict get $kinds $kind cells] [dict get $kinds $kind area]]
 }
-set core_area [expr {[$core dx] / $units * [$core dy] / $units}]
-line [format "%-16s %6d %10.2f (%.3f%% of the core)" total $spare_count $spare_area [expr {100.0 * $spare_area / $core_area}]]
+set free_area [expr {[$core dx] / $units * [$core dy] / $units}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set free_area [expr {$free_area - [[$inst getMaster] getWidth] / $units * [[$inst getMaster] getHeight] / $units}]
+  }
+}
+line [format "%-16s %6d %10.2f (%.3f%% of the core that the macros leave)" total $spare_count $spare_area \
+  [expr {100.0 * $spare_area / $free_area}]]
 
 # Farthest register from the nearest spare of each kind, Manhattan between cell centers. A database before
 # placement has every register at the origin, so the distances are left out there.
