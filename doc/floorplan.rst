@@ -150,11 +150,84 @@ holds every ``hclk`` flop, then a lockup latch (``sg13g2_dllrq_1``, open while t
 ``clk_core`` flops. Each synchronizer's first stage is followed directly by its second stage, and no chain ends on
 a first stage. The chains are balanced within one flop (876 or 877 flops in the first stitched placement).
 
+Spare cells
+-----------
+
+The floorplan places spare cells, so that a late logic change can be made in the metal layers alone. There are 19
+groups of 30 cells (570 cells, 6,757 um2, 0.37% of the free core), each on one row piece 94.08 um long. Every group
+holds the following cells, each tie cell in front of the cells whose inputs it holds:
+
+==================  =====  =================================================
+cell                count  inputs
+==================  =====  =================================================
+sg13g2_nand2_1      4      tied low
+sg13g2_nor2_1       4      tied low
+sg13g2_inv_1        4      tied low
+sg13g2_buf_2        2      tied low
+sg13g2_a21oi_1      2      tied low
+sg13g2_o21ai_1      2      tied low
+sg13g2_mux2_1       2      tied low
+sg13g2_sdfrbpq_1    2      ``D``, ``SCD``, ``SCE`` and ``CLK`` tied low,
+                           ``RESET_B`` tied high
+sg13g2_tielo        7      none, drives at most 8 inputs
+sg13g2_tiehi        1      none, drives the two ``RESET_B`` pins
+==================  =====  =================================================
+
+The kinds follow the most used cells of the final netlist: ``sdfrbpq_1`` (7,065), ``nand2_1`` (6,943), ``buf_1``
+(5,422), ``inv_1`` (5,197), ``nor2_1`` (4,801), ``o21ai_1`` (4,399), ``xnor2_1`` (3,510) and ``a21oi_1`` (3,346).
+The buffer is a ``buf_2`` because a spare usually drives a longer wire than the cell it stands in for. An
+``xnor2_1`` is made from a ``mux2_1`` and an ``inv_1``, and the ``mux2_1`` also gives a new register its load
+enable. One group is enough for a change of a few dozen gates in the unit beside it, such as one more read-only
+register in the register file, and the nearest two or three groups take a larger one.
+
+The groups follow the data flow. The main region gets a grid of five columns, at 10% to 90% of the core width, in
+two rows of groups at 12% and 50% of its height (y 937.44 and 1,130.22 um). The upper row lies below the drop's
+densest rows, where the bins average 59% to 61% from y 1,160 um up and the peak bin (71.9%) sits at (402, 1,234).
+Units whose logic lies outside the main region get groups of their own: one beside the trigger and stream pins at
+the east edge, one in each capture channel, one in each persistence column of both bank channels, and two in the
+strip beside the capture read side. The places in core coordinates are listed in Desman-RTSA integration notes,
+Spare cells.
+
+Every spare cell is placed ``FIRM`` and marked dont_touch, and its tie nets are marked dont_touch too, so that
+placement, the clock tree and repair work around them. The drop's floorplan copies every spare cell, its place and
+its tie nets from the base's grid database, so both revisions have them in the same sites. Every input is tied
+through tie cells of the group's own, which the flow's tie sharing leaves alone, and every output is left open. The
+spare flops are left out of the scan chains, and their clocks are tied low, so that they cost the clock tree
+nothing. The spare cells count in the utilization, which they raise by 0.37 points.
+
+``scripts/spare_report.tcl`` (``make spares``) lists the spare cells of a database by group, region and kind. For
+each kind it gives the largest Manhattan distance, cell center to cell center, from a register (every flip-flop or
+latch that is not a spare) to the nearest spare of that kind. It fails on a database without spare cells, on a
+spare cell that is not ``FIRM`` and dont_touch, on a spare input that nothing drives and on a spare supply pin on
+no net. ``SPARE_FAULT=open`` (input ``B`` of ``spare_main_0_nand2_1_0`` disconnected) and ``SPARE_FAULT=placed``
+(the same cell ``PLACED``) plant the two cell faults, and a database without spare cells (rel12a) the third. On
+the placed base of run s1, with 7,091 registers:
+
+==============  =============  ========================================  ==============================
+kind            farthest (um)  register                                  nearest spare
+==============  =============  ========================================  ==============================
+tielo           457.1          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_tie_0``
+nand2_1         466.1          ``u_fft.u_delay32.line_reg[598]``         ``spare_strip_0_nand2_1_3``
+nor2_1          468.7          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_nor2_1_0``
+inv_1           478.0          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_inv_1_0``
+buf_2           484.3          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_buf_2_0``
+a21oi_1         491.0          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_a21oi_1_0``
+o21ai_1         497.7          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_o21ai_1_0``
+mux2_1          505.6          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_mux2_1_0``
+sdfrbpq_1       523.1          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_sdfrbpq_1_0``
+tiehi           549.3          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_tie_7``
+==============  =============  ========================================  ==============================
+
+The farthest registers are FFT delay-line flops in the north-west corner of the core and at the south edge of the
+strip, both outside the grid of the main region. Note that the report on run s1 ends in ``FAIL supply``. The global connection of the grid
+and placement stages skips dont_touch instances, so the ``VDD`` and ``VSS`` pins of all 570 spare cells are on no
+net in that database. A copy connected by ``global_connect`` with the dont_touch marks lifted for the call passes.
+
 Comparing revisions
 -------------------
 
-The base and the drop must share the outline, the pins and the macro placement. ``scripts/compare_floorplans.tcl``
-reads two databases and compares them item by item:
+The base and the drop must share the outline, the pins, the macro placement and the spare cells.
+``scripts/compare_floorplans.tcl`` reads two databases and compares them item by item:
 
 .. code-block:: sh
 
@@ -168,13 +241,17 @@ outline                die and core     corner coordinates
 rows                   name             site, origin, orientation, site count and spacing, direction
 block pins             name             layer, corners, width and height of every shape
 macros                 instance name    master, origin, orientation
+spare cells            instance name    master, origin, orientation, placement status, the kind of
+                       (``spare_*``)    cell that drives each input, the load count of each output
 =====================  ===============  ==========================================================
 
 Coordinates are compared in um to three decimals, which is one database unit (1 nm). Supply pins are block pins
-too, so the TopMetal1 straps of VDD and VSS are compared shape by shape. Standard cells, halos, blockages, routing
-tracks and the rest of the power grid are not compared. Every difference is printed with the value on each side,
+too, so the TopMetal1 straps of VDD and VSS are compared shape by shape. A spare input tied low in one database and
+high in the other is a difference, and so is a spare output that drives a load on one side only. The other standard
+cells, halos, blockages, routing tracks and the rest of the power grid are not compared. Every difference is printed with the value on each side,
 and an item that exists on one side only is a difference. The report ends in ``PASS floorplans identical: N pins, M
-macros`` or ``FAIL floorplans differ:`` with the number of differences in the outline, rows, pins and macros. The
+macros, S spare cells`` or ``FAIL floorplans differ:`` with the number of differences in the outline, rows, pins,
+macros and spare cells. The
 script exits nonzero on FAIL, and also when a variable is not set or a database cannot be read.
 
 The base runs from eco-base1 on are built in the frozen outline; eco-t12-count was built in the automatic
@@ -188,7 +265,9 @@ To show that the comparison fails, ``FLOORPLAN_FAULT`` plants a fault instead of
 ``FLOORPLAN_A``, moves one object and writes the copy to ``FLOORPLAN_B``. With ``macro`` the mask macro
 (``u_mask.u_limits.u_macro``) moves one site (0.48 um) east. The macro is locked, so it is unlocked for the move
 and locked again. With ``pin`` the ``trigger`` pin is placed again by ``place_pin`` one Metal3 track (0.42 um)
-north, on the same layer and with the same size. On the final database of eco-t12-count:
+north, on the same layer and with the same size. With ``spare`` the spare flop ``spare_main_0_sdfrbpq_1_1`` moves
+one site east, unlocked and locked again in the same way. The runs below, on the final database of eco-t12-count,
+predate the spare cells:
 
 ===============  ===================  ================================================================
 A                B                    result
@@ -211,3 +290,22 @@ in the same way:
      A RM_IHPSG13_1P_256x32_c2_bm_bist (1794.240 1276.040) R0
      B RM_IHPSG13_1P_256x32_c2_bm_bist (1794.720 1276.040) R0
    FAIL floorplans differ: outline 0, rows 0, pins 0, macros 1
+
+On the placed base of run s1, which has the spare cells, the comparison gave:
+
+===============  ===================  ================================================================================
+A                B                    result
+===============  ===================  ================================================================================
+s1 3_place       s1 3_place           PASS floorplans identical: 192 pins, 16 macros, 570 spare cells
+s1 3_place       spare fault          FAIL floorplans differ: outline 0, rows 0, pins 0, macros 0, spare cells 1
+rel12a 6_final   s1 3_place           FAIL floorplans differ: outline 0, rows 0, pins 0, macros 0, spare cells 570
+===============  ===================  ================================================================================
+
+The spare fault is reported as below:
+
+.. code-block:: text
+
+   spare spare_main_0_sdfrbpq_1_1:
+     A sg13g2_sdfrbpq_1 (316.320 960.120) R0 FIRM
+     B sg13g2_sdfrbpq_1 (316.800 960.120) R0 FIRM
+   FAIL floorplans differ: outline 0, rows 0, pins 0, macros 0, spare cells 1

@@ -241,6 +241,53 @@ Keep-outs
 * The block has no placement blockage or halo that the chip must keep. The margin between die and core holds only
   the pin wiring.
 
+Spare cells
+-----------
+
+Both revisions carry the same 570 spare cells, in 19 groups of 30 at the same sites, for changes that are made in
+the metal layers alone (Desman-RTSA floorplan and clocking, Spare cells). Each group is one row piece 94.08 um long
+of four ``nand2_1``, four ``nor2_1``, four ``inv_1``, two each of ``buf_2``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``
+and ``sdfrbpq_1``, and the eight tie cells that hold their inputs. The places are the lower left corners of the
+groups in core coordinates (run s1):
+
+===================  ========================  ==========================================  =====
+region               groups                    place (um)                                  cells
+===================  ========================  ==========================================  =====
+main, lower row      ``main_0`` to ``main_4``  x 220.80, 663.36, 1,105.92, 1,548.00 and     150
+                                               1,990.56 at y 937.44
+main, upper row      ``main_5`` to ``main_9``  the same x at y 1,130.22                    150
+east pins            ``east_0``                (2,111.52, 1,054.62)                        30
+capture channels     ``capture_0``,            (145.44, 158.76), (145.44, 487.62)          60
+                     ``capture_1``
+persistence          ``persistence_0`` to      (1,050.72, 177.66), (1,813.92, 177.66),     120
+channels             ``persistence_3``         (1,050.72, 540.54), (1,813.92, 540.54)
+strip                ``strip_0``, ``strip_1``  (534.72, 298.62), (534.72, 559.44)          60
+===================  ========================  ==========================================  =====
+
+A cell is named ``spare_GROUP_KIND_N`` (for example ``spare_main_3_nand2_1_2``), its tie cells
+``spare_GROUP_tie_N`` and their nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_N``. Every spare cell is placed
+``FIRM`` and dont_touch, its outputs are open, and the spare flops are in no scan chain and have their clocks tied
+low. They add no timing arc, port or scan bit to the views.
+
+A metal-only change starts from the released final database. The inputs of the spare cells that it uses leave
+their tie nets and join the logic, and their outputs drive the changed loads. A spare flop takes its clock from a
+leaf net of the tree near it. No cell is added, removed or moved, fill included, and the change is routed on the
+metal and via layers only. Sign-off then compares the changed layout with the released one in its frozen check:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "RELEASED/6_final.odb"
+   keep = ["base_layers", "netlist", "pins", "pin_order", "outline"]
+   except = ["spare_*", "CELLS_REWIRED"]
+   reason = "metal-only change on the spare cells"
+
+``base_layers`` holds every cell at its master and place, so the base layers of the masks are unchanged.
+``netlist`` then lists every cell whose inputs changed. The spare cells are excepted by name, and the existing cells
+that the change rewires must be named in ``except`` as well, so that no other connection can change unnoticed. A
+chip that takes such a change keeps the block's outline, pins and abstract and reads its new netlist, SPEF, SDC and
+Liberty models.
+
 What differs between the revisions
 ----------------------------------
 

@@ -120,11 +120,12 @@ record "Own checks on the clock-tree database" in `runs/`. In rel12a, on the bas
 pass: scan shift through 8 chains of 886 to 887 flops, no unknown control output after reset, trigger latency 6
 cycles, and the layout figures (utilization 50.6%, inside 52% +-2). On the drop's final database all four pass too (8 chains of 976 to 977 flops, trigger latency 6 cycles, utilization
 55.0%), and so does `make drop-checks` on the placed drop (71.9% against the 72% bar).
-`scripts/area_by_class.tcl` (`make area`) sorts the cells of both revisions' databases by class at every stage, and
-fails on a missing database or on a cell that no class takes.
+`scripts/area_by_class.tcl` (`make area`) sorts the cells of both revisions' databases by class at every stage, the
+spare cells in a class of their own, and fails on a missing database or on a cell that no class takes.
 `scripts/compare_floorplans.tcl` compares the outline, rows,
-pins and macros of two databases (the base and the drop), and is seen to fail on a macro moved by one site and a pin
-moved by one track.
+pins, macros and spare cells of two databases (the base and the drop), and is seen to fail on a macro moved by one
+site, a pin moved by one track and a spare flop moved by one site. `scripts/spare_report.tcl` (`make spares`) lists
+the spare cells by group and kind with their distance from the registers.
 
 | script | checks | seen to fail with |
 |---|---|---|
@@ -133,7 +134,8 @@ moved by one track.
 | `scripts/trigger_latency.py` | 6 cycles from the FFT output register to the trigger pin (bound 7) | `--fault late_trigger` (one more flop ahead of the pin), `--fault no_violation` (a mask that no bin violates) |
 | `scripts/layout_figures.tcl` | utilization, clock insertion and skew at the port registers from the routed database | the placed database, which has no clock tree (in the record) |
 | `scripts/outline.py` | the core and die for 52% from the routed base netlist's cell area | a report without cell or macro area |
-| `scripts/compare_floorplans.tcl` | outline, rows, every pin and every macro of two databases | a copy with one macro moved one site, a copy with one pin moved one track (`FLOORPLAN_FAULT`) |
+| `scripts/compare_floorplans.tcl` | outline, rows, every pin, every macro and every spare cell (place and ties) of two databases | a copy with one macro moved one site, a copy with one pin moved one track, a copy with one spare flop moved one site (`FLOORPLAN_FAULT`) |
+| `scripts/spare_report.tcl` | spare cells present, `FIRM` and dont_touch, every input driven and every supply pin on its net | `SPARE_FAULT=open` (a spare input disconnected), `SPARE_FAULT=placed` (a spare cell `PLACED`), a database without spares |
 | `flow/check_views.py` | every hand-off view read back with the tools alone, the models' arcs and the hand-off SDC against the block's own timing | `make views-faults` (a truncated Liberty, a missing SPEF) |
 
 ## Layout of the repository
@@ -173,7 +175,7 @@ then the base's whole sign-off run and the project's own scripts, then the same 
 `eco/`), `make drop-function`, `make drop-flow` (the base's stages in the base's floorplan, from the base's grid
 database, then the drop's own ECO stage, `make drop-eco`, whose result in `build/drop/eco` is the drop's final
 layout), `make drop-compare`, `make drop-checks` (the floorplan checks and density map on the drop's placed
-design) and `make drop-signoff`. `build/` may be a link to a cache folder; stages restart
+design) and `make drop-signoff`. `make spares` reports the spare cells of each revision's final database. `build/` may be a link to a cache folder; stages restart
 from the one whose inputs changed.
 
 The flow's last stage, after detailed routing, repairs on extracted parasitics and reroutes the nets it touched
