@@ -242,12 +242,14 @@ rows                   name             site, origin, orientation, site count an
 block pins             name             layer, corners, width and height of every shape
 macros                 instance name    master, origin, orientation
 spare cells            instance name    master, origin, orientation, placement status, the kind of
-                       (``spare_*``)    cell that drives each input, the load count of each output
+                       (``spare_*``)    tie cell on each input, the load count of each output
 =====================  ===============  ==========================================================
 
 Coordinates are compared in um to three decimals, which is one database unit (1 nm). Supply pins are block pins
 too, so the TopMetal1 straps of VDD and VSS are compared shape by shape. A spare input tied low in one database and
-high in the other is a difference, and so is a spare output that drives a load on one side only. The other standard
+high in the other is a difference, and so is a spare output that drives a load on one side only. An input that no
+tie cell drives is only marked as driven, because a clock pin on the tree has a driver of its own in each
+revision. The other standard
 cells, halos, blockages, routing tracks and the rest of the power grid are not compared. Every difference is printed with the value on each side,
 and an item that exists on one side only is a difference. The report ends in ``PASS floorplans identical: N pins, M
 macros, S spare cells`` or ``FAIL floorplans differ:`` with the number of differences in the outline, rows, pins,

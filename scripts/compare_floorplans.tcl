@@ -121,7 +121,8 @@ proc read_floorplan {side path} {
     }
   }
 
-  # Spare cells with the tie kind on each input and the load count on each output
+  # Spare cells with the tie kind on each input and the load count on each output. An input that no tie cell
+  # drives is only marked as such, because a clock pin on the tree has a driver of its own in each revision.
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} {
       continue
@@ -139,13 +140,17 @@ proc read_floorplan {side path} {
       } elseif {[$iterm isOutputSignal]} {
         lappend items "$pin drives [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]"
       } else {
-        set drivers {}
+        set source "no driver"
         foreach other [$net getITerms] {
           if {[$other isOutputSignal]} {
-            lappend drivers [[[$other getInst] getMaster] getName]
+            set master [[[$other getInst] getMaster] getName]
+            set source [expr {[string match sg13g2_tie* $master] ? "tied by $master" : "driven, not tied"}]
           }
         }
-        lappend items "$pin from [expr {$drivers eq {} ? "no driver" : [join [lsort $drivers] ,]}]"
+        if {[llength [$net getBTerms]]} {
+          set source "driven, not tied"
+        }
+        lappend items "$pin $source"
       }
     }
     dict set plan spare [$inst getName] $items
