@@ -167,8 +167,8 @@ sg13g2_buf_2        2      tied low
 sg13g2_a21oi_1      2      tied low
 sg13g2_o21ai_1      2      tied low
 sg13g2_mux2_1       2      tied low
-sg13g2_sdfrbpq_1    2      ``D``, ``SCD``, ``SCE`` and ``CLK`` tied low,
-                           ``RESET_B`` tied high
+sg13g2_sdfrbpq_1    2      ``D``, ``SCD`` and ``SCE`` tied low,
+                           ``RESET_B`` tied high, ``CLK`` on the core clock
 sg13g2_tielo        7      none, drives at most 8 inputs
 sg13g2_tiehi        1      none, drives the two ``RESET_B`` pins
 ==================  =====  =================================================
@@ -188,17 +188,19 @@ the east edge, one in each capture channel, one in each persistence column of bo
 strip beside the capture read side. The places in core coordinates are listed in Desman-RTSA integration notes,
 Spare cells.
 
-Every spare cell is placed ``FIRM`` and marked dont_touch, and its tie nets are marked dont_touch too, so that
-placement, the clock tree and repair work around them. The drop's floorplan copies every spare cell, its place and
+Every spare cell is placed ``FIRM``. The gates, buffers and tie cells and the tie nets are marked dont_touch, so
+that placement, the clock tree and repair work around them. The flops are not, because the tree builder cannot
+connect a dont_touch sink. The drop's floorplan copies every spare cell, its place and
 its tie nets from the base's grid database, so both revisions have them in the same sites. Every input is tied
 through tie cells of the group's own, which the flow's tie sharing leaves alone, and every output is left open. The
-spare flops are left out of the scan chains, and their clocks are tied low, so that they cost the clock tree
-nothing. The spare cells count in the utilization, which they raise by 0.37 points.
+spare flops are left out of the scan chains. Their clock pins are on the free-running core clock, since a flop with
+a tied clock is an unclocked register to timing and a fix that needs a flop needs a clock as well. This costs the
+tree 38 sinks, placed among the other leaves. The spare cells count in the utilization, which they raise by 0.37 points.
 
 ``scripts/spare_report.tcl`` (``make spares``) lists the spare cells of a database by group, region and kind. For
 each kind it gives the largest Manhattan distance, cell center to cell center, from a register (every flip-flop or
 latch that is not a spare) to the nearest spare of that kind. It fails on a database without spare cells, on a
-spare cell that is not ``FIRM`` and dont_touch, on a spare input that nothing drives and on a spare supply pin on
+spare cell that is not ``FIRM`` or whose dont_touch mark is wrong (set on every spare but the flops), on a spare input that nothing drives and on a spare supply pin on
 no net. ``SPARE_FAULT=open`` (input ``B`` of ``spare_main_0_nand2_1_0`` disconnected) and ``SPARE_FAULT=placed``
 (the same cell ``PLACED``) plant the two cell faults, and a database without spare cells (rel12a) the third. On
 the placed base of run s1, with 7,091 registers:
@@ -219,9 +221,8 @@ tiehi           549.3          ``u_fft.u_delay8.line_reg[183]``          ``spare
 ==============  =============  ========================================  ==============================
 
 The farthest registers are FFT delay-line flops in the north-west corner of the core and at the south edge of the
-strip, both outside the grid of the main region. Note that the report on run s1 ends in ``FAIL supply``. The global connection of the grid
-and placement stages skips dont_touch instances, so the ``VDD`` and ``VSS`` pins of all 570 spare cells are on no
-net in that database. A copy connected by ``global_connect`` with the dont_touch marks lifted for the call passes.
+strip, both outside the grid of the main region. The global connection passes over dont_touch cells, so the grid stage lifts the
+spares' marks while it connects the supply pins.
 
 Comparing revisions
 -------------------

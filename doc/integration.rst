@@ -266,12 +266,11 @@ strip                ``strip_0``, ``strip_1``  (534.72, 298.62), (534.72, 559.44
 
 A cell is named ``spare_GROUP_KIND_N`` (for example ``spare_main_3_nand2_1_2``), its tie cells
 ``spare_GROUP_tie_N`` and their nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_N``. Every spare cell is placed
-``FIRM`` and dont_touch, its outputs are open, and the spare flops are in no scan chain and have their clocks tied
-low. They add no timing arc, port or scan bit to the views.
+``FIRM`` and its outputs are open. The spare flops are in no scan chain and are clocked by the free-running core
+clock, with their data and scan inputs tied low. They add no timing arc, port or scan bit to the views.
 
 A metal-only change starts from the released final database. The inputs of the spare cells that it uses leave
-their tie nets and join the logic, and their outputs drive the changed loads. A spare flop takes its clock from a
-leaf net of the tree near it. No cell is added, removed or moved, fill included, and the change is routed on the
+their tie nets and join the logic, and their outputs drive the changed loads. A spare flop already has its clock. No cell is added, removed or moved, fill included, and the change is routed on the
 metal and via layers only. Sign-off then compares the changed layout with the released one in its frozen check:
 
 .. code-block:: toml

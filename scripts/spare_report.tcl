@@ -113,7 +113,9 @@ foreach inst $spares {
     dict set groups $group origin [list $x $y]
   }
 
-  if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+  # The flops are sinks of the core clock tree, which cannot connect a dont_touch cell
+  set flop [string match sg13g2_sdf* [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] ne "FIRM" || [$inst isDoNotTouch] == $flop} {
     lappend unfixed "$name ([$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? ", dont_touch" : ""}])"
   }
   foreach iterm [$inst getITerms] {
@@ -149,7 +151,7 @@ proc listing {items} {
   join $shown ", "
 }
 if {[llength $unfixed]} {
-  lappend failures "placement: [llength $unfixed] spare cells not FIRM and dont_touch: [listing $unfixed]"
+  lappend failures "placement: [llength $unfixed] spare cells not FIRM, or not dont_touch (flops: dont_touch): [listing $unfixed]"
 }
 if {[llength $open_inputs]} {
   lappend failures "inputs: [llength $open_inputs] spare inputs without a driver: [listing $open_inputs]"
