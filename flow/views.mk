@@ -185,3 +185,12 @@ sims: $(SIM_ODB)
 	@$(RUN_STEP); \
 	$(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
 	test $$failed -eq 0
+
+# Stricter antenna reading of each revision's final GDS, in which only diffusion that the metal up to each layer
+# joins protects a gate (about 16 minutes a revision, so outside make signoff; make -j2 runs both side by side)
+PROBE := build/probe
+.PHONY: antenna-probe
+antenna-probe: $(REVISION:%=antenna-probe-%)
+
+antenna-probe-%:
+	python3 scripts/antenna_probe.py $(VIEW_BUILD_$*)/6_final.gds --out $(PROBE)/$*
