@@ -3,6 +3,7 @@
 #
 # The check must fail on a bad view: --fault truncated_liberty cuts one Liberty file in half, and
 # --fault missing_spef leaves out the typical SPEF, each in a copy of the views. 'make views-faults' runs both.
+# --fault missing_antenna strips the antenna figures from the first input pin of the LEF that has a gate area.
 
 import argparse
 import concurrent.futures
@@ -23,6 +24,11 @@ CAPACITANCE_SCALE = {"slow": 1.12, "typical": 1.0, "fast": 0.88}
 # own constraints (ns)
 ARC_TOLERANCE = 0.010
 PORT_TOLERANCE = 0.010
+
+# The LEF's antenna figures against the database (um2), absolute or relative, whichever is larger. The LEF
+# rounds to 0.0001 um2.
+ANTENNA_TOLERANCE = 0.001
+ANTENNA_RELATIVE = 0.001
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOOL_TIMEOUT = 1800
@@ -86,13 +92,15 @@ def database_figures(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
-    signals, supplies, straps = {}, {}, {}
+    units = block.getDbUnitsPerMicron()
+    signals, supplies, straps, antenna = {}, {}, {}, {}
     for term in block.getBTerms():
         name = plain(term.getName())
         if term.getSigType() in ("POWER", "GROUND"):
             supplies[name] = term.getSigType()
         else:
             signals[name] = term.getIoType()
+            antenna[name] = net_antenna(term, units)
     for net in block.getNets():
         if net.isSpecial() and net.getSigType() in ("POWER", "GROUND"):
             count = 0
@@ -101,9 +109,58 @@ def database_figures(path):
                     if not box.isVia() and box.getTechLayer().getName() == "TopMetal1" and box.getDY() > box.getDX():
                         count += 1
             straps[net.getName()] = count
-    units = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    return block.getName(), signals, supplies, straps, (die.dx() / units, die.dy() / units)
+    return block.getName(), signals, supplies, straps, (die.dx() / units, die.dy() / units), antenna
+
+
+def union_area(rects):
+    """Area covered by rectangles that may overlap, on a grid of their own edges."""
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    ys = sorted({y for rect in rects for y in (rect[1], rect[3])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(rect[0] <= left and rect[2] >= right and rect[1] <= bottom and rect[3] >= top for rect in rects):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def net_antenna(term, units):
+    """Gate and diffusion area on the port's net, and its metal and cut area by layer (um2)."""
+    net = term.getNet()
+    pin_layer = term.getBPins()[0].getBoxes()[0].getTechLayer().getName()
+    figures = {"direction": term.getIoType(), "layer": pin_layer, "GATE": 0.0, "DIFF": 0.0}
+    for iterm in net.getITerms():
+        master_term = iterm.getMTerm()
+        if master_term.hasDefaultAntennaModel():
+            figures["GATE"] += max([area for area, _ in master_term.getDefaultAntennaModel().getGateArea()] or [0.0])
+        figures["DIFF"] += max([area for area, _ in master_term.getDiffArea()] or [0.0])
+
+    shapes = {}
+    for pin in term.getBPins():
+        for box in pin.getBoxes():
+            shapes.setdefault(box.getTechLayer(), []).append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    wire = net.getWire()
+    if wire:
+        iterator, path, item = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
+        iterator.begin(wire)
+        while iterator.getNextPath(path):
+            while iterator.getNextShape(item):
+                shape = item.shape
+                if not shape.isVia():
+                    shapes.setdefault(shape.getTechLayer(), []).append(
+                        (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                    continue
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    shapes.setdefault(box.getTechLayer(), []).append(
+                        (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    for layer, rects in shapes.items():
+        kind = {"ROUTING": "METAL", "CUT": "CUT"}.get(layer.getType())
+        if kind:
+            figures[(kind, layer.getName())] = union_area(rects) / units ** 2
+    return figures
 
 
 def kit_views(corners):
@@ -259,6 +316,94 @@ def check_lef(path, folder, tech, top, signals, supplies, straps, die):
          + ", ".join(f"{name} {sum(1 for shape in pins.get(name, []) if shape[0] == 'TopMetal1')} TopMetal1 straps"
                      for name in sorted(supply_terms))
          + f", obstructions on {' '.join(sorted(obstructions))}")
+
+
+# Antenna figures of the LEF's pins, read from its text, because odb gives scripts no partial areas
+ANTENNA_STATEMENT = re.compile(r"^\s*ANTENNA(PARTIALMETAL|PARTIALCUT|DIFF|GATE)AREA\s+(\S+)(?:\s+LAYER\s+(\S+))?\s*;")
+
+
+def lef_antenna(path):
+    pins, pin = {}, None
+    with open(path) as text:
+        for line in text:
+            start = re.match(r"^\s*PIN\s+(\S+)", line)
+            if start:
+                pin = pins.setdefault(plain(start.group(1)), {"model": None, "unlayered": 0})
+            elif pin is None:
+                continue
+            elif re.match(r"^\s*END\s", line) and not re.match(r"^\s*END\s*$", line):
+                pin = None
+            elif re.match(r"^\s*ANTENNAMODEL\s+(\S+)", line):
+                pin["model"] = line.split()[1]
+            else:
+                statement = ANTENNA_STATEMENT.match(line)
+                if not statement:
+                    continue
+                kind, area, layer = statement.groups()
+                if layer is None:
+                    pin["unlayered"] += 1
+                    continue
+                key = {"PARTIALMETAL": "METAL", "PARTIALCUT": "CUT"}.get(kind)
+                if key:
+                    pin[(key, layer)] = float(area)
+                else:
+                    pin[kind] = float(area)
+                    pin[kind + " layer"] = layer
+                    pin[kind + " model"] = pin["model"]
+    return pins
+
+
+def check_antenna(path, antenna):
+    pins = lef_antenna(path)
+    lacking, differing, unread = [], [], []
+    for name, wanted in sorted(antenna.items()):
+        found = pins.get(name, {})
+        direction = wanted["direction"].lower()
+        needs = ["PARTIALMETAL"]
+        if direction == "input" and wanted["GATE"]:
+            needs.append("GATE")
+        if direction == "output":
+            needs.append("DIFF")
+        if not wanted["GATE"] and not wanted["DIFF"]:
+            unread.append(name)
+        present = {"PARTIALMETAL": any(isinstance(key, tuple) and key[0] == "METAL" for key in found),
+                   "GATE": "GATE" in found, "DIFF": "DIFF" in found}
+        missing = [kind for kind in needs if not present[kind]]
+        if missing:
+            lacking.append(f"{name} ({direction}, no {' or '.join(f'ANTENNA{kind}AREA' for kind in missing)})")
+            continue
+        if found.get("unlayered"):
+            differing.append(f"{name}: {found['unlayered']} statements without LAYER")
+        if "GATE" in found and found.get("GATE model") != "OXIDE1":
+            differing.append(f"{name}: ANTENNAGATEAREA under model {found.get('GATE model')}, not OXIDE1")
+        for kind in ("GATE", "DIFF"):
+            if kind in found and found[kind + " layer"] != wanted["layer"]:
+                differing.append(f"{name}: ANTENNA{kind}AREA on {found[kind + ' layer']}, the pin is on "
+                                 f"{wanted['layer']}")
+        figures = {key for key in set(found) | set(wanted) if isinstance(key, tuple) or key in ("GATE", "DIFF")}
+        for key in sorted(figures, key=str):
+            mine, theirs = wanted.get(key, 0.0), found.get(key, 0.0)
+            if abs(theirs - mine) > max(ANTENNA_TOLERANCE, ANTENNA_RELATIVE * mine):
+                label = " ".join(key) if isinstance(key, tuple) else key
+                differing.append(f"{name} {label}: LEF {theirs:.4f}, database {mine:.4f} um2")
+    if lacking:
+        finding("antenna", f"{len(lacking)} signal pins without antenna figures, e.g. {', '.join(lacking[:3])}")
+    if differing:
+        finding("antenna", f"{len(differing)} figures differ from the database, e.g. {'; '.join(differing[:3])}")
+
+    given = {kind: [(pin[kind], name) for name, pin in pins.items() if kind in pin] for kind in ("GATE", "DIFF")}
+    metal = [(area, name, key[1]) for name, pin in pins.items() for key, area in pin.items()
+             if isinstance(key, tuple) and key[0] == "METAL"]
+    largest_gate = max(given["GATE"], default=(0.0, "none"))
+    largest_diff = max(given["DIFF"], default=(0.0, "none"))
+    largest_metal = max(metal, default=(0.0, "none", "none"))
+    note(f"antenna: {len(given['GATE'])} pins with gate area (largest {largest_gate[0]:.4f} um2, {largest_gate[1]}), "
+         f"{len(given['DIFF'])} with diffusion area (largest {largest_diff[0]:.4f} um2, {largest_diff[1]}), largest "
+         f"partial metal {largest_metal[0]:.4f} um2 ({largest_metal[1]}, {largest_metal[2]}), tolerance "
+         f"{ANTENNA_TOLERANCE} um2 or {ANTENNA_RELATIVE:.1%}")
+    if unread:
+        note(f"antenna: {len(unread)} inputs reach no gate and no diffusion in the block and carry metal area alone: "
+             f"{' '.join(unread)}")
 
 
 # Liberty, parsed here for its content; OpenSTA reads each file in the model sessions below
@@ -619,6 +764,15 @@ def spoil(views, folder, fault, top):
             out.write(content[:len(content) // 2])
     elif fault == "missing_spef":
         os.remove(os.path.join(folder, f"{top}_typical.spef"))
+    elif fault == "missing_antenna":
+        victim = os.path.join(folder, f"{top}.lef")
+        os.remove(victim)
+        with open(os.path.join(views, f"{top}.lef")) as text:
+            content = text.read()
+        pin = re.search(r"^  PIN \S+\n    DIRECTION INPUT ;\n(?:(?!  END).*\n)*?    ANTENNAGATEAREA.*\n", content, re.M)
+        stripped = re.sub(r"^\s*ANTENNA.*\n", "", pin.group(0), flags=re.M)
+        with open(victim, "w") as out:
+            out.write(content[:pin.start()] + stripped + content[pin.end():])
     return folder
 
 
@@ -634,11 +788,11 @@ def main():
     parser.add_argument("--python", required=True, help="Python with the klayout module")
     parser.add_argument("--threads", type=int, default=4, help="OpenSTA sessions at a time, one thread each")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--fault", choices=["truncated_liberty", "missing_spef"],
+    parser.add_argument("--fault", choices=["truncated_liberty", "missing_spef", "missing_antenna"],
                         help="plant a bad view in a copy of the views; the check must then fail")
     args = parser.parse_args()
 
-    top, signals, supplies, straps, die = database_figures(args.odb)
+    top, signals, supplies, straps, die, antenna = database_figures(args.odb)
     views = args.views
     work = os.path.join(os.path.dirname(os.path.abspath(args.report)), "check")
     if args.fault:
@@ -670,6 +824,8 @@ def main():
         check_gds(paths["gds"], args.gds, args.python, top, die)
     if "lef" not in missing and tech:
         check_lef(paths["lef"], work, tech, top, signals, supplies, straps, die)
+    if "lef" not in missing:
+        check_antenna(paths["lef"], antenna)
     buses = {}
     if "verilog" not in missing:
         buses = check_verilog(paths["verilog"], top, signals, supplies)

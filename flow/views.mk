@@ -121,7 +121,7 @@ $(VIEW_DIR)/reports/views.pass: $(VIEW_FILES) $(VIEW_STAMPS)/check.digest
 
 # The check must fail on a bad view. Each fault runs the whole check on a copy of the views with that one view
 # spoiled, and must end in FAIL with its finding (fault:finding).
-VIEW_FAULTS := truncated_liberty:liberty missing_spef:spef
+VIEW_FAULTS := truncated_liberty:liberty missing_spef:spef missing_antenna:antenna
 views-faults-revision: $(VIEW_DIR)/reports/views.pass
 	@mkdir -p $(VIEW_DIR)/faults
 	@for item in $(VIEW_FAULTS); do \

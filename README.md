@@ -136,7 +136,7 @@ the spare cells by group and kind with their distance from the registers.
 | `scripts/outline.py` | the core and die for 52% from the routed base netlist's cell area | a report without cell or macro area |
 | `scripts/compare_floorplans.tcl` | outline, rows, every pin, every macro and every spare cell (place and ties) of two databases | a copy with one macro moved one site, a copy with one pin moved one track, a copy with one spare flop moved one site (`FLOORPLAN_FAULT`) |
 | `scripts/spare_report.tcl` | spare cells present, `FIRM`, dont_touch on all but the flops, every input driven and every supply pin on its net | `SPARE_FAULT=open` (a spare input disconnected), `SPARE_FAULT=placed` (a spare cell `PLACED`), a database without spares |
-| `flow/check_views.py` | every hand-off view read back with the tools alone, the models' arcs and the hand-off SDC against the block's own timing | `make views-faults` (a truncated Liberty, a missing SPEF) |
+| `flow/check_views.py` | every hand-off view read back with the tools alone, the models' arcs and the hand-off SDC against the block's own timing, the LEF's antenna figures against the database | `make views-faults` (a truncated Liberty, a missing SPEF, an input pin without its antenna figures) |
 
 ## Layout of the repository
 
