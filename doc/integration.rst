@@ -334,7 +334,8 @@ the LEF, the netlist and the figures.
 file                                    contents
 ======================================  =======================================================================
 ``desman_rtsa.gds``                     copy of the final GDS
-``desman_rtsa.lef``                     abstract: pins, TopMetal1 supply pins, obstructions on Metal1 to Metal5
+``desman_rtsa.lef``                     abstract: pins with antenna figures, TopMetal1 supply pins, obstructions
+                                        on Metal1 to Metal5
 ``desman_rtsa.v``                       gate-level netlist without supply ports and fill cells
 ``desman_rtsa_CORNER.spef``             parasitics at slow, typical and fast (capacitance 1.12, 1.0 and 0.88
                                         times the kit's extraction)
@@ -343,6 +344,44 @@ file                                    contents
 ``reports/figures.txt``                 outline, pins, straps, layers and scan chains
 ``reports/views.txt``                   the views check
 ======================================  =======================================================================
+
+Every signal pin in the LEF carries the antenna figures of its net inside the block. The block's own antenna check
+covers only the block's wires, so the chip's router must check its own wire to each pin with these figures. They are
+computed from the final database when the LEF is written:
+
+===========================  ==========================================================================
+statement                    figure
+===========================  ==========================================================================
+``ANTENNAPARTIALMETALAREA``  metal area of the net on each layer from Metal1 to Metal5
+``ANTENNAPARTIALCUTAREA``    cut area of the net on each via layer
+``ANTENNAGATEAREA``          sum of the gate areas of the cell inputs on the net, under
+                             ``ANTENNAMODEL OXIDE1``
+``ANTENNADIFFAREA``          sum of the diffusion areas of the driving cell output and of any antenna
+                             diode on the net
+===========================  ==========================================================================
+
+The metal and cut areas are the union of the net's routed wire, via and pin shapes on each layer. Every piece of the
+net on a layer is counted, including pieces that reach the gate only through a higher layer, so the figures err on
+the safe side. Gate and diffusion areas are summed from the kit's cell figures and stated on the pin's layer. Inputs
+carry a gate area and outputs a diffusion area, and no antenna diode sits on a port net in either revision. The
+inputs that the block does not read reach no gate and carry only the area of their pin shape (0.144 um2 on Metal2).
+The largest figures are (run rel12a):
+
+===============================  =================================  =================================
+figure                           base (rel12a)                      drop (rel12a)
+===============================  =================================  =================================
+pins with a gate area            103                                103
+pins with a diffusion area       79                                 79
+largest gate area                0.7254 um2 (``clk_core``,          1.4508 um2 (``hclk``)
+                                 ``hclk``)
+largest diffusion area           0.7086 um2 (every output)          same
+largest partial metal area       118.79 um2 (``clk_core``, Metal3)  118.91 um2 (``clk_core``, Metal5)
+===============================  =================================  =================================
+
+Note that the partial metal areas of ``clk_core`` add up to about 173 um2 in both revisions, against a gate area of
+0.7254 um2. That is a ratio of about 238, above the kit's cumulative limit of 200 for metal without diffusion. The
+block's own check follows the wire layer by layer and finds no violation on this net, but a chip router that adds
+the partial areas of every layer would flag the pin unless the chip's driver or a diode is on the wire.
 
 The hand-off constraints stand alone. They read no file and call no procedure, and name every port, cell and clock
 directly. Because the latency moves with the corner, each mode has one file for each corner, to be used with the
@@ -357,7 +396,9 @@ netlist with the kit's libraries, reads the SPEF and the hand-off constraints of
 Liberty model in a session of its own. The check then compares, port by port, the model's setup, hold and
 clock-to-output with the block's own timing under the model's conditions (no derates, no uncertainty, every port at
 0 ns against its clock), within 10 ps. It also compares the port slack under the hand-off constraints with the slack
-under the block's own constraints, within 10 ps. On rel12a's base and rel11's drop every view passed (``CHECK
+under the block's own constraints, within 10 ps. Finally it reads the antenna figures back from the LEF, fails on a
+signal pin without the figures that its direction needs, and compares every figure with its own computation from
+the database, within 0.001 um2 or 0.1%. On rel12a's base and rel11's drop every view passed (``CHECK
 VIEWS PASS``; the drop column gives model error, port slacks and constraint error):
 
 =====  =======  ====  ===========  ===========  ================  ================
