@@ -420,6 +420,12 @@ base's views of eco-base3 both were caught::
     FAIL timing func typical: no comparison of the model with the block
     FAIL timing shift typical: no comparison of the model with the block
 
+A third copy has the antenna figures of the first input pin with a gate area taken out of the LEF. On the views of
+rel12a's base and drop it was caught with the other two::
+
+    FAIL antenna: 1 signal pins without antenna figures, e.g. ahb_haddr[0] (input, no ANTENNAPARTIALMETALAREA or
+      ANTENNAGATEAREA)
+
 Weaknesses of the views
 -----------------------
 
