@@ -100,7 +100,7 @@ INPUTS_grt = $(SETUP) flow/grt.tcl $(FLOW_SDC_FILES)
 INPUTS_route = $(SETUP) flow/route.tcl
 VARS_final = $(FLOW_SDC) $(SHIFT_SDC) $(FINAL_HOLD_MARGIN) $(FINAL_EXTRACTED_ECO) $(FINAL_ECO_SETUP_MARGIN) $(ROUTE_ADJUSTMENT)
 INPUTS_final = $(SETUP) flow/eco.tcl flow/extract.tcl flow/final.tcl flow/eco_final.tcl flow/eco_extracted.tcl \
-  flow/final_timing.tcl $(SDC_FILES)
+  flow/fill.tcl flow/final_timing.tcl $(SDC_FILES)
 INPUTS_gds = flow/gds.py flow/layout_image.py
 INPUTS_check_flow = $(SETUP) flow/plan.tcl flow/check_flow.tcl $(SDC_FILES)
 VARS_check_floorplan = $(VARS_floorplan)

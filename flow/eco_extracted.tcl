@@ -22,6 +22,7 @@
 # (the two are one for the base; the drop's ECO has a folder of its own); ECO_SDC names the mode's constraints, and
 # ECO_PREFIX starts the names of its buffers, nets and reports.
 source flow/setup.tcl
+source flow/fill.tcl
 set from $::env(ECO_FROM)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 set prefix $::env(ECO_PREFIX)
@@ -41,7 +42,6 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set threshold 0.45
 
 # Setup is repaired to ECO_SETUP_MARGIN: 0.1 ns in the drop, 0.25 ns in the base, whose s_iq_tvalid path to the
@@ -228,7 +228,7 @@ while {[check_antennas] && $round < 2} {
 set antenna_nets [check_antennas -report_file $reports/6_${prefix}_${mode}_antennas.txt]
 step_done $prefix
 
-filler_placement $fill_cells
+fill_rows $reports/6_${prefix}_${mode}_fill.txt
 check_placement -verbose
 global_connect
 save_stage 6_final

@@ -1,6 +1,7 @@
 # ECO on the final database: SRAM pins, clock slew, port-register clocks, with an incremental route
 source flow/setup.tcl
 source flow/eco.tcl
+source flow/fill.tcl
 load_stage $build/6_final.odb 1 1
 set_thread_count 8
 set_dont_use $dont_use_cells
@@ -8,7 +9,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
 set block [ord::get_db_block]
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Clock net of a tree buffer's input, followed up through buffers to a port: 1 for the free-running tree
 proc free_running {net} {
@@ -379,8 +379,8 @@ while {[check_antennas] && $round < 2} {
 set antenna_nets [check_antennas -report_file $reports/6_eco_antennas.txt]
 step_done eco
 
-# Fill and the final views again
-filler_placement $fill_cells
+# Decap, fill and the final views again
+fill_rows $reports/6_eco_fill.txt
 check_placement -verbose
 global_connect
 save_stage 6_final

@@ -1,6 +1,7 @@
 # Repair on extracted parasitics with an incremental route, fill, then the final database, DEF and netlist
 source flow/setup.tcl
 source flow/eco.tcl
+source flow/fill.tcl
 load_stage $build/5_route.odb 1 1
 # The stage runs alone, so its router takes the whole allowance of 8 threads
 set_thread_count 8
@@ -107,10 +108,8 @@ while {[check_antennas] && $round < 2} {
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.txt]
 step_done repair
 
-# Fill
-# The kit's decap cells break the Metal1 spacing rule beside some cells, so the rows get plain fill only.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
+# Decap and fill
+fill_rows $reports/6_final_fill.txt
 check_placement -verbose
 global_connect
 step_done fill
