@@ -84,6 +84,9 @@ drop-layout: $(DROP_DESIGN)
 # own, with the extraction, both modes' timing (the shift constraints of the drop), the stream-out and the picture
 # of its result. Its result is the drop's final layout.
 DROP_ECO := $(DROP)/eco
+# Setup is repaired to 0.25 ns, as in the base's final stage. At 0.1 ns release 1.2's drop signed off at +0.200 ns,
+# on the edge of its goal.
+DROP_ECO_SETUP_MARGIN ?= 0.25
 DROP_ECO_LOG := $(DROP_ECO)/logs
 DROP_ECO_ENV := env BUILD_DIR=$(DROP_ECO)
 DROP_ECO_TIME = /usr/bin/time -f '%e s' -o $(DROP_ECO_LOG)/$(1).time
@@ -92,17 +95,17 @@ DROP_ECO_INPUTS = $(SETUP) flow/extract.tcl flow/final_timing.tcl flow/gds.py fl
 
 $(DROP_ECO)/stamps/eco.digest: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(DROP_ROUTE_ADJUSTMENT)'; sha256sum $(DROP_ECO_INPUTS); } > $@.new
+	@{ echo '$(DROP_ROUTE_ADJUSTMENT) $(DROP_ECO_SETUP_MARGIN)'; sha256sum $(DROP_ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "drop-eco: inputs changed"; fi
 
 $(DROP_ECO)/6_final.odb: $(DROP_BUILD)/6_final.odb $(DROP_ECO)/stamps/eco.digest
 	@mkdir -p $(DROP_ECO_LOG)
-	$(call DROP_ECO_TIME,eco) $(DROP_ECO_ENV) ECO_FROM=$(DROP_BUILD) ECO_SDC=$(FLOW_SDC) ECO_PREFIX=drop_eco ECO_SETUP_MARGIN=0.1 \
+	$(call DROP_ECO_TIME,eco) $(DROP_ECO_ENV) ECO_FROM=$(DROP_BUILD) ECO_SDC=$(FLOW_SDC) ECO_PREFIX=drop_eco ECO_SETUP_MARGIN=$(DROP_ECO_SETUP_MARGIN) \
 	  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco.log flow/eco_extracted.tcl > $(DROP_ECO_LOG)/eco.out
 	$(call DROP_ECO_TIME,extract) $(DROP_ECO_ENV) EXTRACT_STAGE=6_final \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/extract.log flow/extract.tcl > $(DROP_ECO_LOG)/extract.out
-	$(call DROP_ECO_TIME,eco_shift) $(DROP_ECO_ENV) ECO_FROM=$(DROP_ECO) ECO_SDC=$(DROP_SHIFT_SDC) ECO_PREFIX=drop_eco ECO_SETUP_MARGIN=0.1 \
+	$(call DROP_ECO_TIME,eco_shift) $(DROP_ECO_ENV) ECO_FROM=$(DROP_ECO) ECO_SDC=$(DROP_SHIFT_SDC) ECO_PREFIX=drop_eco ECO_SETUP_MARGIN=$(DROP_ECO_SETUP_MARGIN) \
 	  ROUTE_ADJUSTMENT="$(DROP_ROUTE_ADJUSTMENT)" \
 	  $(OPENROAD) -log $(DROP_ECO_LOG)/eco_shift.log flow/eco_extracted.tcl > $(DROP_ECO_LOG)/eco_shift.out
 	$(call DROP_ECO_TIME,extract_shift) $(DROP_ECO_ENV) EXTRACT_STAGE=6_final \

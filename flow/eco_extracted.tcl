@@ -44,8 +44,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set threshold 0.45
 
-# Setup is repaired to ECO_SETUP_MARGIN: 0.1 ns in the drop, 0.25 ns in the base, whose s_iq_tvalid path to the
-# capture unit's gate register met 0.16 ns behind a buf_1 port buffer that a 0.1 ns margin left alone.
+# Setup is repaired to ECO_SETUP_MARGIN, 0.25 ns in both revisions. In the base, a 0.1 ns margin left the
+# s_iq_tvalid path to the capture unit's gate register at 0.16 ns behind a buf_1 port buffer.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Hold is repaired to 60 ps. With 30 ps, rel11b's drop signed off at +0.040 ns on a capture buffer's data input at
