@@ -154,75 +154,61 @@ Spare cells
 -----------
 
 The floorplan places spare cells, so that a late logic change can be made in the metal layers alone. There are 19
-groups of 30 cells (570 cells, 6,757 um2, 0.37% of the free core), each on one row piece 94.08 um long. Every group
-holds the following cells, each tie cell in front of the cells whose inputs it holds:
+groups of 32 cells (608 cells, 7,033 um2, 0.39% of the free core). A group is made of eight pieces, each a short
+row of cells behind tie cells of its own:
 
-==================  =====  =================================================
-cell                count  inputs
-==================  =====  =================================================
-sg13g2_nand2_1      4      tied low
-sg13g2_nor2_1       4      tied low
-sg13g2_inv_1        4      tied low
-sg13g2_buf_2        2      tied low
-sg13g2_a21oi_1      2      tied low
-sg13g2_o21ai_1      2      tied low
-sg13g2_mux2_1       2      tied low
-sg13g2_sdfrbpq_1    2      ``D``, ``SCD`` and ``SCE`` tied low,
-                           ``RESET_B`` tied high, ``CLK`` on the core clock
-sg13g2_tielo        7      none, drives at most 8 inputs
-sg13g2_tiehi        1      none, drives the two ``RESET_B`` pins
-==================  =====  =================================================
+=====  ==================================  ============================================  ============
+piece  cells                               inputs                                        tie cells
+=====  ==================================  ============================================  ============
+1      four ``nand2_1``                    tied low                                      one tielo
+2      four ``nor2_1``                     tied low                                      one tielo
+3      four ``inv_1``, two ``buf_2``       tied low                                      one tielo
+4      two ``a21oi_1``                     tied low                                      one tielo
+5      two ``o21ai_1``                     tied low                                      one tielo
+6      two ``mux2_1``                      tied low                                      one tielo
+7, 8   one ``sdfrbpq_1`` each              ``D``, ``SCD`` and ``SCE`` tied low,          one tielo,
+                                           ``RESET_B`` tied high, ``CLK`` on the core    one tiehi
+                                           clock
+=====  ==================================  ============================================  ============
 
-The kinds follow the most used cells of the final netlist: ``sdfrbpq_1`` (7,065), ``nand2_1`` (6,943), ``buf_1``
-(5,422), ``inv_1`` (5,197), ``nor2_1`` (4,801), ``o21ai_1`` (4,399), ``xnor2_1`` (3,510) and ``a21oi_1`` (3,346).
-The buffer is a ``buf_2`` because a spare usually drives a longer wire than the cell it stands in for. An
-``xnor2_1`` is made from a ``mux2_1`` and an ``inv_1``, and the ``mux2_1`` also gives a new register its load
-enable. One group is enough for a change of a few dozen gates in the unit beside it, such as one more read-only
-register in the register file, and the nearest two or three groups take a larger one.
+A tie cell drives at most eight inputs, the kit's fanout limit. The kinds follow the most used cells of the final
+netlist: ``sdfrbpq_1`` (7,065), ``nand2_1`` (6,943), ``buf_1`` (5,422), ``inv_1`` (5,197), ``nor2_1`` (4,801),
+``o21ai_1`` (4,399), ``xnor2_1`` (3,510) and ``a21oi_1`` (3,346). The buffer is a ``buf_2`` because a spare
+usually drives a longer wire than the cell it stands in for. An ``xnor2_1`` is made from a ``mux2_1`` and an
+``inv_1``, and the ``mux2_1`` also gives a new register its load enable. One group is enough for a change of a few
+dozen gates in the unit beside it, such as one more read-only register in the register file, and the nearest two
+or three groups take a larger one.
 
-The groups follow the data flow. The main region gets a grid of five columns, at 10% to 90% of the core width, in
-two rows of groups at 12% and 50% of its height (y 937.44 and 1,130.22 um). The upper row lies below the drop's
-densest rows, where the bins average 59% to 61% from y 1,160 um up and the peak bin (71.9%) sits at (402, 1,234).
-Units whose logic lies outside the main region get groups of their own: one beside the trigger and stream pins at
-the east edge, one in each capture channel, one in each persistence column of both bank channels, and two in the
-strip beside the capture read side. The places in core coordinates are listed in Desman-RTSA integration notes,
-Spare cells.
+The pieces of a group stand in two rows of four, 40.32 um (84 sites) apart along the row and 37.8 um (10 rows)
+apart across it, so that each lies in its own bin of the density check. A group spans about 142 x 42 um. The first
+trials placed each group whole on one row piece 94 um long, and the cells that it displaced raised the drop's
+densest main-region bin to between 72.0% and 78.5%, over the bar of 72% (run record "Spare cells and antenna
+diodes").
+
+The groups follow the data flow. The main region gets a grid of five columns, centred at 10% to 90% of the core
+width, in two rows of groups at 2% and 22% of its height (from y 884.52 and 986.58 um). That is its lower third,
+right above the FFT delays, where the drop's density map is lightest (bins of 38% to 60% in release 1.2). Its upper
+rows hold the drop's densest bins, from y 1,160 um up, and spares there pushed them over the bar. Units whose logic
+lies outside the main region get groups of their own: one beside the trigger and stream pins at the east edge, one
+in each capture channel, one in each persistence column of both bank channels, and two in the strip beside the
+capture read side. The places in core coordinates are listed in Desman-RTSA integration notes, Spare cells.
 
 Every spare cell is placed ``FIRM``. The gates, buffers and tie cells and the tie nets are marked dont_touch, so
 that placement, the clock tree and repair work around them. The flops are not, because the tree builder cannot
-connect a dont_touch sink. The drop's floorplan copies every spare cell, its place and
-its tie nets from the base's grid database, so both revisions have them in the same sites. Every input is tied
-through tie cells of the group's own, which the flow's tie sharing leaves alone, and every output is left open. The
-spare flops are left out of the scan chains. Their clock pins are on the free-running core clock, since a flop with
-a tied clock is an unclocked register to timing and a fix that needs a flop needs a clock as well. This costs the
-tree 38 sinks, placed among the other leaves. The spare cells count in the utilization, which they raise by 0.37 points.
+connect a dont_touch sink. The drop's floorplan copies every spare cell, its place and its tie nets from the base's
+grid database, so both revisions have them in the same sites. Every input is tied through the piece's own tie
+cells, which the flow's tie sharing leaves alone, and every output is left open. The spare flops are left out of
+the scan chains. Their clock pins are on the free-running core clock, since a flop with a tied clock is an
+unclocked register to timing and a fix that needs a flop needs a clock as well. This costs the tree 38 sinks,
+placed among the other leaves. The spare cells count in the utilization, which they raise by 0.39 points.
 
 ``scripts/spare_report.tcl`` (``make spares``) lists the spare cells of a database by group, region and kind. For
 each kind it gives the largest Manhattan distance, cell center to cell center, from a register (every flip-flop or
 latch that is not a spare) to the nearest spare of that kind. It fails on a database without spare cells, on a
-spare cell that is not ``FIRM`` or whose dont_touch mark is wrong (set on every spare but the flops), on a spare input that nothing drives and on a spare supply pin on
-no net. ``SPARE_FAULT=open`` (input ``B`` of ``spare_main_0_nand2_1_0`` disconnected) and ``SPARE_FAULT=placed``
-(the same cell ``PLACED``) plant the two cell faults, and a database without spare cells (rel12a) the third. On
-the placed base of run s1, with 7,091 registers:
-
-==============  =============  ========================================  ==============================
-kind            farthest (um)  register                                  nearest spare
-==============  =============  ========================================  ==============================
-tielo           457.1          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_tie_0``
-nand2_1         466.1          ``u_fft.u_delay32.line_reg[598]``         ``spare_strip_0_nand2_1_3``
-nor2_1          468.7          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_nor2_1_0``
-inv_1           478.0          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_inv_1_0``
-buf_2           484.3          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_buf_2_0``
-a21oi_1         491.0          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_a21oi_1_0``
-o21ai_1         497.7          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_o21ai_1_0``
-mux2_1          505.6          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_mux2_1_0``
-sdfrbpq_1       523.1          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_sdfrbpq_1_0``
-tiehi           549.3          ``u_fft.u_delay8.line_reg[183]``          ``spare_main_5_tie_7``
-==============  =============  ========================================  ==============================
-
-The farthest registers are FFT delay-line flops in the north-west corner of the core and at the south edge of the
-strip, both outside the grid of the main region. The global connection passes over dont_touch cells, so the grid stage lifts the
-spares' marks while it connects the supply pins.
+spare cell that is not ``FIRM`` or whose dont_touch mark is wrong (set on every spare but the flops), on a spare
+input that nothing drives and on a spare supply pin on no net. ``SPARE_FAULT=open`` (input ``B`` of
+``spare_main_0_nand2_1_0`` disconnected) and ``SPARE_FAULT=placed`` (the same cell ``PLACED``) plant the two cell
+faults, and a database without spare cells (rel12a) the third. The figures of release 1.3 are in the README.
 
 Comparing revisions
 -------------------

@@ -244,24 +244,24 @@ Keep-outs
 Spare cells
 -----------
 
-Both revisions carry the same 570 spare cells, in 19 groups of 30 at the same sites, for changes that are made in
-the metal layers alone (Desman-RTSA floorplan and clocking, Spare cells). Each group is one row piece 94.08 um long
-of four ``nand2_1``, four ``nor2_1``, four ``inv_1``, two each of ``buf_2``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``
-and ``sdfrbpq_1``, and the eight tie cells that hold their inputs. The places are the lower left corners of the
-groups in core coordinates (run s1):
+Both revisions carry the same 608 spare cells, in 19 groups of 32 at the same sites, for changes that are made in
+the metal layers alone (Desman-RTSA floorplan and clocking, Spare cells). Each group is eight short pieces in two
+rows of four, about 142 x 42 um in all: four ``nand2_1``, four ``nor2_1``, four ``inv_1``, two each of ``buf_2``,
+``a21oi_1``, ``o21ai_1``, ``mux2_1`` and ``sdfrbpq_1``, and the ten tie cells that hold their inputs. The places
+are the lower left corners of the groups in core coordinates, from the floorplan stage of run rel13a:
 
 ===================  ========================  ==========================================  =====
 region               groups                    place (um)                                  cells
 ===================  ========================  ==========================================  =====
-main, lower row      ``main_0`` to ``main_4``  x 220.80, 663.36, 1,105.92, 1,548.00 and     150
-                                               1,990.56 at y 937.44
-main, upper row      ``main_5`` to ``main_9``  the same x at y 1,130.22                    150
-east pins            ``east_0``                (2,111.52, 1,054.62)                        30
-capture channels     ``capture_0``,            (145.44, 158.76), (145.44, 487.62)          60
+main, lower row      ``main_0`` to ``main_4``  x 140.16, 582.72, 1,025.28, 1,467.36 and    160
+                                               1,909.92 at y 884.52
+main, upper row      ``main_5`` to ``main_9``  the same x at y 986.58                      160
+east pins            ``east_0``                (2,050.56, 1,152.90)                        32
+capture channels     ``capture_0``,            (85.92, 132.30), (85.92, 457.38)            64
                      ``capture_1``
-persistence          ``persistence_0`` to      (1,050.72, 177.66), (1,813.92, 177.66),     120
-channels             ``persistence_3``         (1,050.72, 540.54), (1,813.92, 540.54)
-strip                ``strip_0``, ``strip_1``  (534.72, 298.62), (534.72, 559.44)          60
+persistence          ``persistence_0`` to      (1,016.16, 147.42), (1,779.36, 147.42),     128
+channels             ``persistence_3``         (1,016.16, 514.08), (1,779.36, 514.08)
+strip                ``strip_0``, ``strip_1``  (500.16, 298.62), (500.16, 559.44)          64
 ===================  ========================  ==========================================  =====
 
 A cell is named ``spare_GROUP_KIND_N`` (for example ``spare_main_3_nand2_1_2``), its tie cells
@@ -270,8 +270,10 @@ A cell is named ``spare_GROUP_KIND_N`` (for example ``spare_main_3_nand2_1_2``),
 clock, with their data and scan inputs tied low. They add no timing arc, port or scan bit to the views.
 
 A metal-only change starts from the released final database. The inputs of the spare cells that it uses leave
-their tie nets and join the logic, and their outputs drive the changed loads. A spare flop already has its clock. No cell is added, removed or moved, fill included, and the change is routed on the
-metal and via layers only. Sign-off then compares the changed layout with the released one in its frozen check:
+their tie nets and join the logic, and their outputs drive the changed loads. A spare flop already has its clock.
+OpenDB refuses to disconnect a dont_touch cell or net, so the change lifts those marks on what it rewires. No cell
+is added, removed or moved, fill included, and the change is routed on the metal and via layers only. Sign-off
+then compares the changed layout with the released one in its frozen check:
 
 .. code-block:: toml
 
@@ -285,7 +287,7 @@ metal and via layers only. Sign-off then compares the changed layout with the re
 ``netlist`` then lists every cell whose inputs changed. The spare cells are excepted by name, and the existing cells
 that the change rewires must be named in ``except`` as well, so that no other connection can change unnoticed. A
 chip that takes such a change keeps the block's outline, pins and abstract and reads its new netlist, SPEF, SDC and
-Liberty models.
+Liberty models. No metal-only change has been made yet, so this configuration has not been run.
 
 What differs between the revisions
 ----------------------------------

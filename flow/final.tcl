@@ -76,7 +76,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    set net [[[$iterm getInst] findITerm X] getNet]
+    # The input port's antenna diode has no output
+    set output [[$iterm getInst] findITerm X]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [$net getName]] -buffer_name scan_in_delay_$delays \
       -net_name scan_in_delayed_$delays
     incr delays

@@ -86,3 +86,8 @@ run did not reach that stage.
    75, final-gates-e1, "gates-a with the ECO on the extracted database, setup margin 0.1 ns", +0.163, 0.000, +0.062, 0, 0, "922,100", "Base clock-gate groups, hold margin and release run rel12a"
    76, final-gates-e, "gates-a with the ECO on the extracted database, setup margin 0.25 ns; sign-off's recording run and a whole sign-off run", +0.355, 0.000, +0.063, 0, 0, "922,107", "Base clock-gate groups, hold margin and release run rel12a"
    77, rel12a, "make signoff at 2962443 from an empty build folder, both revisions side by side: SIGNOFF PASS base and drop, own scripts of both; then make views, views-faults and area in its build folder; figures of the base", +0.355, 0.000, +0.063, 0, 0, "922,107", "Base clock-gate groups, hold margin and release run rel12a"
+   78, place-s1, "base placement with whole spare groups: flow and floorplan checks pass (densest bin 67.3%) once the spare flops are clocked", -0.252, -0.682, -, -, -, "812,427", "Spare cells and antenna diodes"
+   79, cts-t1, clock tree of the base with spares, +0.069, 0.000, +0.073, -, -, "912,308", "Spare cells and antenna diodes"
+   80, grt-t1, "global routing of the base with diodes at 736 SRAM inputs and 111 input ports", -0.080, -0.220, -0.009, 0, -, "923,437", "Spare cells and antenna diodes"
+   81, grt-t1-drop, "global routing of the drop; its placement's densest main-region bin 73.7%", -0.029, -0.127, +0.049, 0, -, "1,006,821", "Spare cells and antenna diodes"
+   82, place-v5-drop, "drop placement with spare groups in pieces at 2% and 22% of the main region (densest bin 71.5%; v1 to v6 in the record)", -1.289, -12.519, -, -, -, "891,003", "Spare cells and antenna diodes"
