@@ -82,11 +82,12 @@ def main():
             sys.exit(f"FAIL probe: no GDS {args.gds}")
         deck = os.path.join(args.out, "antenna_strict.drc")
         strict_deck(args.pdk, deck)
-        report = os.path.join(args.out, "antenna_strict.lyrdb")
+        # The deck takes a relative report path from the GDS's folder
+        report = os.path.abspath(os.path.join(args.out, "antenna_strict.lyrdb"))
         if os.path.exists(report):
             os.remove(report)
         with open(os.path.join(args.out, "antenna_strict.log"), "w") as log:
-            result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}",
+            result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
                                      "-rd", f"topcell={args.top}", "-rd", f"report={report}"],
                                     stdout=log, stderr=subprocess.STDOUT)
         if result.returncode or not os.path.isfile(report):
