@@ -47,8 +47,9 @@ of the first synthesis come to about 110,700 um2, which puts the drop at about 5
 (1,006,600 um2 over 1,821,800 um2). Only the drop's own layout will settle the figure.
 
 The routed base of releases 1.0 and 1.1 filled 52.0% of the outline. Release 1.2 gives the base the drop's
-clock-gate groups (see Clocks), which take about 25,000 um2 fewer cells, so the routed base now fills 50.6% (run
-rel12a). The outline stays as frozen from the base netlist at RTL freeze, since both revisions share one outline,
+clock-gate groups (see Clocks), which take about 25,000 um2 fewer cells, so the routed base filled 50.6% (run
+rel12a). Release 1.3 adds 7,033 um2 of spare cells and 4,610 um2 of antenna diodes, and the base fills 50.8% (run
+rel13b), the drop 55.9%. The outline stays as frozen from the base netlist at RTL freeze, since both revisions share one outline,
 pin placement and macro placement.
 
 Macros
@@ -280,7 +281,8 @@ in the same way:
      B RM_IHPSG13_1P_256x32_c2_bm_bist (1794.720 1276.040) R0
    FAIL floorplans differ: outline 0, rows 0, pins 0, macros 1
 
-On the placed base of run s1, which has the spare cells, the comparison gave:
+On the placed base of run s1, which has the first spare layout (30 cells a group), and on the final databases of
+run rel13b, the comparison gave:
 
 ===============  ===================  ================================================================================
 A                B                    result
@@ -288,6 +290,7 @@ A                B                    result
 s1 3_place       s1 3_place           PASS floorplans identical: 192 pins, 16 macros, 570 spare cells
 s1 3_place       spare fault          FAIL floorplans differ: outline 0, rows 0, pins 0, macros 0, spare cells 1
 rel12a 6_final   s1 3_place           FAIL floorplans differ: outline 0, rows 0, pins 0, macros 0, spare cells 570
+rel13b 6_final   rel13b drop 6_final  PASS floorplans identical: 192 pins, 16 macros, 608 spare cells
 ===============  ===================  ================================================================================
 
 The spare fault is reported as below:

@@ -364,26 +364,29 @@ statement                    figure
 
 The metal and cut areas are the union of the net's routed wire, via and pin shapes on each layer. Every piece of the
 net on a layer is counted, including pieces that reach the gate only through a higher layer, so the figures err on
-the safe side. Gate and diffusion areas are summed from the kit's cell figures and stated on the pin's layer. Inputs
-carry a gate area and outputs a diffusion area, and no antenna diode sits on a port net in either revision. The
-inputs that the block does not read reach no gate and carry only the area of their pin shape (0.144 um2 on Metal2).
-The largest figures are (run rel12a):
+the safe side. Gate and diffusion areas are summed from the kit's cell figures and stated on the pin's layer. Every
+input port has an antenna diode (``sg13g2_antennanp``) beside its pin inside the block, so inputs carry a diffusion
+area of 2.0154 um2 beside their gate area, and outputs the diffusion area of their driver. The inputs that the block
+does not read reach no gate and carry the diode alone. The largest figures are (run rel13b):
 
 ===============================  =================================  =================================
-figure                           base (rel12a)                      drop (rel12a)
+figure                           base (rel13b)                      drop (rel13b)
 ===============================  =================================  =================================
 pins with a gate area            103                                103
-pins with a diffusion area       79                                 79
-largest gate area                0.7254 um2 (``clk_core``,          1.4508 um2 (``hclk``)
-                                 ``hclk``)
-largest diffusion area           0.7086 um2 (every output)          same
-largest partial metal area       118.79 um2 (``clk_core``, Metal3)  118.91 um2 (``clk_core``, Metal5)
+pins with a diffusion area       190 (every signal pin)             190
+largest gate area                1.4508 um2 (``hclk``)              1.4508 um2 (``hclk``)
+smallest gate area               0.1092 um2 (``s_iq_tdata[0]``)     0.1807 um2 (``ahb_haddr[0]``)
+largest diffusion area           2.0154 um2 (each input's diode)    same
+largest partial metal area       118.84 um2 (``clk_core``, Metal3)  111.80 um2 (``clk_core``, Metal5)
 ===============================  =================================  =================================
 
-Note that the partial metal areas of ``clk_core`` add up to about 173 um2 in both revisions, against a gate area of
-0.7254 um2. That is a ratio of about 238, above the kit's cumulative limit of 200 for metal without diffusion. The
-block's own check follows the wire layer by layer and finds no violation on this net, but a chip router that adds
-the partial areas of every layer would flag the pin unless the chip's driver or a diode is on the wire.
+The diodes are there because an input's gate area alone protects very little of the chip's wire. A gate area of
+0.11 to 1.45 um2 (``hclk`` and ``clk_core`` the largest) allows 22 to 290 um2 of metal before the cumulative ratio
+reaches 200, the kit's limit for metal without diffusion, while the wires that reach these pins from the
+down-converter and the AHB fabric run for hundreds of microns. With the diode the chip's router sees each input
+protected, and needs no diode of its own on the wire. In release 1.2 ``clk_core`` alone carried about 173 um2 of
+the block's own metal on 0.7254 um2 of gate (a ratio of about 238 by the summed figures). The outputs are driven
+from inside the block, so their drivers' diffusion protects the chip's wire and they need no diode.
 
 The hand-off constraints stand alone. They read no file and call no procedure, and name every port, cell and clock
 directly. Because the latency moves with the corner, each mode has one file for each corner, to be used with the

@@ -91,3 +91,6 @@ run did not reach that stage.
    80, grt-t1, "global routing of the base with diodes at 736 SRAM inputs and 111 input ports", -0.080, -0.220, -0.009, 0, -, "923,437", "Spare cells and antenna diodes"
    81, grt-t1-drop, "global routing of the drop; its placement's densest main-region bin 73.7%", -0.029, -0.127, +0.049, 0, -, "1,006,821", "Spare cells and antenna diodes"
    82, place-v5-drop, "drop placement with spare groups in pieces at 2% and 22% of the main region (densest bin 71.5%; v1 to v6 in the record)", -1.289, -12.519, -, -, -, "891,003", "Spare cells and antenna diodes"
+   83, rel13a, "make signoff at e0f7757 from an empty build folder: both revisions routed clean and stopped in the final stage, where the scan-input step took the input ports' diodes for buffers (global-route figures of the base)", +0.015, 0.000, +0.047, 0, 0, "919,607", "Spare cells and antenna diodes"
+   84, rel13b, "make signoff at 39c098c from an empty build folder (2 h 57 min): base 29 of 30 sign-off checks, record failed (excepted endpoints), own scripts pass; views and views-faults pass; figures of the base", +0.251, 0.000, +0.062, 0, 0, "925,812", "Spare cells and antenna diodes"
+   85, rel13b-drop, "the drop of rel13b: 30 of 31 sign-off checks, record failed (excepted endpoints, power 37.50 mW, +2.08%), own scripts, floorplan comparison with spares and floorplan checks pass", +0.219, 0.000, +0.060, 0, 0, "1,018,187", "Spare cells and antenna diodes"
