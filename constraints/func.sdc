@@ -94,7 +94,8 @@ set_false_path -hold -from [get_clocks clk_core] -to $irq_sync
 set_max_delay 7.0 -ignore_clock_latency -from $bus_hold -to [get_clocks clk_core]
 # Held address, direction and write data: stable for two synchronizer stages before the core samples them
 set_false_path -hold -from $bus_hold -to [get_clocks clk_core]
-# Held read data and response into hclk, loaded before acknowledge rises
+# Held read data and response into hclk, loaded at the edge at which acknowledge rises, two synchronizer stages
+# before the slave takes them
 set_max_delay 7.0 -ignore_clock_latency -from $core_hold -to [get_clocks hclk]
 # Held read data and response: stable for two synchronizer stages before the slave samples them
 set_false_path -hold -from $core_hold -to [get_clocks hclk]

@@ -26,7 +26,7 @@ by their ``+test=`` argument.
    * - DR2
      - A one-sided reset cleared the crossing's held data while the other side sampled it: OKAY with zero data after a core reset, an access built from reset values after an hclk reset, and a write that ran while the master got ERROR.
      - high
-     - Held address, data, direction and read data are not reset and load only while request and acknowledge are low; each side waits for the other's handshake low; the core reset state is stretched to two hclk periods.
+     - Held address, write data, direction, read data and response are not reset; the first three load only while request and acknowledge are low, read data and response at the edge at which acknowledge rises; each side waits for the other's handshake low; the core reset state is stretched to two hclk periods.
      - bench ``reset_core``, ``reset_ahb``
    * - DR3
      - ``hresetn`` through a reset synchronizer ignored a NONSEQ transfer in the first cycle after reset; the ERROR window after ``rst_core_n`` rose was unstated.

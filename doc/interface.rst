@@ -194,15 +194,18 @@ IRQ event and its W1C write in one cycle       the bit stays set
 read of POWER_LO while a frame total lands     POWER_LO and the latched POWER_HI come from one frame
 read of a TRACE entry while it is rewritten    the old or the new entry, whole
 AHB access while the core is in reset          ERROR
-core enters reset during an access             ERROR; a memory write may or may not have taken effect
+core enters reset during an access             ERROR; a memory write may or may not have taken effect.
+                                               A reset in the last three hclk cycles of the access can
+                                               instead leave it OKAY, and the access then ran in full
+                                               before the reset
 access starting in the first hclk cycle        ERROR
 after rst_core_n rises
 access starting 12 or more hclk cycles         runs normally
 after rst_core_n rises
 hresetn during an access                       the response is lost; a request that had crossed completes
                                                in the core
-access in the first hclk cycle after           accepted, answered after at least 16 wait states
-hresetn rises
+access in the first hclk cycle after           accepted, answered after at least 16 wait states; ERROR at
+hresetn rises                                  once while the core is in reset or in its ERROR window
 input faster than 70 MS/s                      s_iq_tready paces it; STALL_COUNT counts the waits
 input slower than 70 MS/s                      zero slots between frames; no frame is formed from missing
                                                samples, and nothing is compared, counted or streamed for them

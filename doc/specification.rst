@@ -156,8 +156,9 @@ and then, in this order: stores ``F`` and the frame's sequence number for ``POWE
 ``{sequence[15:0], G}`` into the 32-entry trace at ``TRACE_POS`` and advances it, and steps the burst detector.
 
 The burst detector compares ``G`` with two levels from ``BURST_CFG``: ``LOW``, which software sets at 10% of the
-burst's power, and ``HIGH`` at 90%. Time is counted in frames. At the nominal rate one frame is 128 samples, or
-1.829 us. With ``n`` the frame's sequence number:
+burst's power, and ``HIGH`` at 90%. The detector takes them as they stand in cycle 5, counting the cycle in which
+the frame's position 255 is in the FFT output register as cycle 0. Time is counted in frames. At the nominal rate
+one frame is 128 samples, or 1.829 us. With ``n`` the frame's sequence number:
 
 ==========  ==================================  ==========================================================
 state       condition                           action
@@ -191,9 +192,11 @@ When the persistence unit is engaged for a frame, each bin's log power selects o
     level = 0                               if L < BASE
     level = min(15, (L - BASE) >> SHIFT)    otherwise
 
-and adds one to the count of (bin ``k``, level), saturating at 65535. Counts live in eight two-port banks of
-256 x 32 bits. Bank ``level[3:1]`` at address ``k`` holds the counts of levels ``{level[3:1], 0}`` in ``[15:0]``
-and ``{level[3:1], 1}`` in ``[31:16]``. Software sees them at word ``{level[3:1], k}`` of the count region.
+and adds one to the count of (bin ``k``, level), saturating at 65535. ``BASE`` and ``SHIFT`` are taken for each
+bin in cycle 4, so a write while the unit is engaged applies from a bin inside the frame. Counts live in eight
+two-port banks of 256 x 32 bits. Bank ``level[3:1]`` at address ``k`` holds the counts of levels
+``{level[3:1], 0}`` in ``[15:0]`` and ``{level[3:1], 1}`` in ``[31:16]``. Software sees them at word
+``{level[3:1], k}`` of the count region.
 
 The unit broadcasts (bin, level, valid) to eight engines, one beside each bank. An engine reads on port A,
 registers the data at the macro, adds one to the selected half with saturation and writes the word back on
@@ -238,7 +241,8 @@ Frame sequence number
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every frame that leaves the FFT gets the next sequence number, counted from 0 after a core reset, so the first
-frame is number 0 and ``FRAME_COUNT`` reads n+1 once frame n has left. The stream, the trace and the burst results carry its low bits.
+frame is number 0 and ``FRAME_COUNT`` reads n+1 from cycle 3 after the cycle in which frame n's position 0 is in
+the FFT output register. The stream, the trace and the burst results carry its low bits.
 
 Pipeline timing
 ---------------
@@ -270,8 +274,9 @@ engaged ignores the frame.
 
 Clearing a run bit therefore takes effect at the end of the current frame. The unit's idle bit in ``STATUS``
 rises when its run bit is clear, it is engaged for no frame in the pipeline, its last read-modify-write has
-landed, and the ``trigger`` and ``m_spec_tvalid`` flip-flops that it drives have cleared. The idle bit opens the
-unit's memory to AHB. Setting the run bit again engages the unit at the next frame start, with its valid bits
+landed, and the ``trigger`` and ``m_spec_tvalid`` flip-flops that it drives have cleared. A frame that the stream
+drops, and the rest of a frame that it cuts, do not hold ``STREAM_IDLE`` low. The idle bit opens the unit's memory
+to AHB. Setting the run bit again engages the unit at the next frame start, with its valid bits
 cleared.
 
 The capture unit stops taking samples as soon as ``CAPTURE_RUN`` is clear (``s_iq_tready`` falls), finishes the
@@ -287,8 +292,9 @@ Register and memory access
 --------------------------
 
 The bridge carries each AHB transfer into ``clk_core`` with a four-phase request and acknowledge handshake. The
-held address, write data, direction and read data are not reset, and are loaded only while request and
-acknowledge are both low. Every value that software reads as one item fits one 32-bit word, or its upper word is
+held address, write data and direction are not reset and are loaded only while request and acknowledge are both
+low. The held read data and response are loaded at the edge at which acknowledge rises, two synchronizer stages
+before the slave takes them. Every value that software reads as one item fits one 32-bit word, or its upper word is
 latched when its lower word is read (``POWER_LO`` and ``POWER_HI``, and in the drop revision ``BAND_SUM_LO`` and
 ``CHAN_SUM_HI``).
 
@@ -303,8 +309,9 @@ A reset of ``clk_core`` alone clears the datapath, the FIFOs, the counters and t
 ``s_iq_tready``, ``m_spec_tvalid`` and ``trigger`` low, and keeps the memories' contents. A frame in flight is
 lost. Those of its bins that were already counted keep their counts, and they are always the frame's first bins
 in stream order. The AHB slave answers
-ERROR while the core is in reset, when the core enters reset during an access, and for up to 12 ``hclk`` cycles
-after ``rst_core_n`` rises. An access whose address phase lies in the first ``hclk`` cycle after ``rst_core_n``
+ERROR while the core is in reset, when the core enters reset during an access (a reset in its last three ``hclk``
+cycles can leave it OKAY, and the access then ran in full), and for up to 12 ``hclk`` cycles after ``rst_core_n``
+rises. An access whose address phase lies in the first ``hclk`` cycle after ``rst_core_n``
 rises always gets ERROR. One that starts 12 or more cycles later runs. The window is that long for a very short
 reset pulse whose synchronizers all resolve late. After a reset of 30 ns or more, accesses from the 8th cycle on
 run. A memory write that ends in ERROR because the core
