@@ -193,7 +193,16 @@ $(BUILD)/reports/check_floorplan.pass: $(BUILD)/3_place.odb $(STAMPS)/check_floo
 	python3 flow/density_map.py $(BUILD)/reports/density.csv --out $(BUILD)/reports/density.png
 	touch $@
 
-checks: $(foreach mode,$(MODES),$(BUILD)/reports/check_flow_$(mode).pass) $(BUILD)/reports/check_floorplan.pass
+# No register before an input of the window, mask or count memories may have an asynchronous clear in operation,
+# so that a core reset never switches such an input between clock edges
+$(BUILD)/reports/memory_reset.pass: $(BUILD)/synth.v scripts/memory_reset_check.py
+	rm -f $@
+	$(call TIME,memory_reset) python3 scripts/memory_reset_check.py $(BUILD)/synth.v --build $(BUILD)/memory_reset \
+	  --report $(BUILD)/reports/memory_reset.txt > $(LOG)/memory_reset.log
+	touch $@
+
+checks: $(foreach mode,$(MODES),$(BUILD)/reports/check_flow_$(mode).pass) $(BUILD)/reports/check_floorplan.pass \
+  $(BUILD)/reports/memory_reset.pass
 
 # The two synthesis runs are single-threaded in ABC, so they run side by side
 ci-flow:
@@ -202,7 +211,8 @@ ci-flow:
 	@cat $(BUILD)/reports/synth_units.txt $(BUILD)/reports/3_place_timing.txt
 	@for mode in $(MODES); do tail -1 $(BUILD)/reports/check_flow_$$mode.txt; done
 	@sed -n '2,20p' $(BUILD)/reports/check_floorplan.txt
-	@for stage in synth synth_units floorplan pdn place check_flow_func check_flow_shift check_floorplan; do \
+	@tail -n 1 $(BUILD)/reports/memory_reset.txt
+	@for stage in synth synth_units floorplan pdn place check_flow_func check_flow_shift check_floorplan memory_reset; do \
 	  printf '%-18s %s\n' $$stage "$$(cat $(LOG)/$$stage.time 2>/dev/null || echo 'not run')"; done
 
 # Each check must catch its planted fault (fault:finding); a run that passes, or fails without that
@@ -220,6 +230,9 @@ check-faults: $(BUILD)/3_place.odb
 	    echo "check_$$check missed $$fault"; exit 1; fi; \
 	  grep -q "^FAIL $$finding:" $$report || { echo "check_$$check did not report $$fault"; exit 1; }; \
 	  echo "check_$$check caught $$fault: $$(grep -m1 "^FAIL $$finding:" $$report)"; done
+	@if python3 scripts/memory_reset_check.py $(BUILD)/synth.v --build $(BUILD)/memory_reset --fault test_mode \
+	    > $(BUILD)/reports/faults/memory_reset_test_mode.txt 2>&1; then echo "memory_reset missed test_mode"; exit 1; fi
+	@echo "memory_reset caught test_mode: $$(grep -m1 '^FAIL memory resets:' $(BUILD)/reports/faults/memory_reset_test_mode.txt)"
 
 # Constraints and taps of the placed design, by sign-off's early run
 early: $(BUILD)/3_place.odb

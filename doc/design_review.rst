@@ -140,6 +140,11 @@ by their ``+test=`` argument.
      - medium
      - The drop gets shift constraints of its own (``eco/drop-constraints.patch`` on the base's), whose list adds ``u_chanpower.*_reg*/D``; the drop's sign-off and views read them, and the base's stay as they are.
      - run drop3: the flow's database with the drop's shift constraints meets shift hold (+0.073 ns slow, +0.022 ns fast), and the drop's sign-off run judges both modes with them
+   * - DR21
+     - The core reset was asserted at once in every core register, and the registers that drive the enables, writes, address selects and data selects of the window, mask and count memories (the persistence engines' operation flags, the memory requests, the mask's engagement flags, the window's slot position and frame flag) switched those inputs at any moment of the period. With persistence engaged, a reset 0.2 ns before the edge of a count write-back dropped ``B_MEN`` and moved ``B_ADDR`` and ``B_DIN`` inside the macro's setup window (0.3 to 0.5 ns at the slow corner), so a bin's count or another word could be corrupted, about one reset in ten. A mask or window write met by a reset could land in a word that software never wrote.
+     - high
+     - The reset now reaches the core in two steps. The port flops and the bridge's handshake still clear at once. Every other core register takes it from a second synchronizer, just after a clock edge, and the registers before the kept memories' inputs take it synchronously, like data, with an asynchronous clear only in test mode. No such input changes between clock edges in operation (specification, Resets).
+     - ``make checks`` (scripts/memory_reset_check.py on the synthesized netlist, and on both final layouts in ``make signoff``): 52 registers with an asynchronous clear in operation before the mend, none after; bench ``reset_core`` and ``test_mode``
 
 Checked and found sound in the same readings: the capture rotation at the nominal rate, the two-port delay lines
 (the read address leads the write, so the ports never meet one address), the count read-modify-write (an address

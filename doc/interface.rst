@@ -194,10 +194,12 @@ IRQ event and its W1C write in one cycle       the bit stays set
 read of POWER_LO while a frame total lands     POWER_LO and the latched POWER_HI come from one frame
 read of a TRACE entry while it is rewritten    the old or the new entry, whole
 AHB access while the core is in reset          ERROR
-core enters reset during an access             ERROR; a memory write may or may not have taken effect.
-                                               A reset in the last three hclk cycles of the access can
-                                               instead leave it OKAY, and the access then ran in full
-                                               before the reset
+core enters reset during an access             ERROR; a memory write or CLEAR_COUNTS may or may not have
+                                               taken effect. A reset in the last three hclk cycles of the
+                                               access can instead leave it OKAY, and the access then ran
+                                               in full before the reset
+core enters reset during a memory write        the written word and every other word stay whole; no SRAM
+                                               input changes between clock edges
 access starting in the first hclk cycle        ERROR
 after rst_core_n rises
 access starting 12 or more hclk cycles         runs normally

@@ -308,14 +308,26 @@ Resets
 A reset of ``clk_core`` alone clears the datapath, the FIFOs, the counters and the registers, holds
 ``s_iq_tready``, ``m_spec_tvalid`` and ``trigger`` low, and keeps the memories' contents. A frame in flight is
 lost. Those of its bins that were already counted keep their counts, and they are always the frame's first bins
-in stream order. The AHB slave answers
-ERROR while the core is in reset, when the core enters reset during an access (a reset in its last three ``hclk``
-cycles can leave it OKAY, and the access then ran in full), and for up to 12 ``hclk`` cycles after ``rst_core_n``
-rises. An access whose address phase lies in the first ``hclk`` cycle after ``rst_core_n``
-rises always gets ERROR. One that starts 12 or more cycles later runs. The window is that long for a very short
-reset pulse whose synchronizers all resolve late. After a reset of 30 ns or more, accesses from the 8th cycle on
-run. A memory write that ends in ERROR because the core
-entered reset may or may not have taken effect and must be repeated. Every other ERROR means the access never ran.
+in stream order.
+
+The reset reaches the core in two steps. The port flip-flops of ``s_iq_tready``, ``m_spec_tvalid``,
+``m_spec_tlast`` and ``trigger`` and the bridge's handshake are cleared as soon as ``rst_core_n`` falls. Every other
+core register takes the reset from a second two-flop synchronizer, so it is cleared just after the second or third
+``clk_core`` edge after the fall, and released two edges later than the first group. The registers whose outputs
+reach an enable, write, address or data input of the window, mask or count memories take that reset synchronously,
+like data. No input of these memories therefore changes between clock edges when the core enters reset, and an
+operation that was issued before the reset completes with its own address and data. In the cycles before the reset
+arrives the analysis runs on, but nothing leaves the ports. In test mode ``rst_core_n`` reaches every core register
+directly and clears the whole core at once (see Test).
+
+The AHB slave answers ERROR while the core is in reset, when the core enters reset during an access (a reset in
+its last three ``hclk`` cycles can leave it OKAY, and the access then ran in full), and for up to 12 ``hclk``
+cycles after ``rst_core_n`` rises. An access whose address phase lies in the first ``hclk`` cycle after
+``rst_core_n`` rises always gets ERROR. One that starts 12 or more cycles later runs. The window is that long for a
+very short reset pulse whose synchronizers all resolve late. After a reset of 30 ns or more, accesses from the 8th
+cycle on run. A memory write or a ``CLEAR_COUNTS`` command that ends in ERROR because the core entered reset may or
+may not have taken effect (a clear possibly in part) and must be repeated. Every other ERROR means the access never
+ran.
 
 A reset of ``hclk`` alone clears the AHB slave and the hclk half of the bridge, holds ``irq`` low and leaves the
 analysis running. An access whose request had already crossed completes in the core, and its response is
@@ -545,11 +557,12 @@ Test
 ----
 
 Full scan uses eight chains stitched by placement. ``scan_en`` drives the test pin of every clock gate, and
-``test_mode`` bypasses the core reset synchronizer. Until stitching, ``scan_out`` is tied low in the RTL.
+``test_mode`` bypasses both core reset synchronizers. Until stitching, ``scan_out`` is tied low in the RTL.
 
 With ``test_mode`` high and ``scan_en`` low the analyzer works as in operation, except that the core reset
-follows ``rst_core_n`` directly. It is asserted at once, as always, and released as ``rst_core_n`` rises, two
-``clk_core`` cycles (14.3 ns) earlier than through the synchronizer. A pulse between two rising edges therefore
+follows ``rst_core_n`` directly. It is asserted at once in every core register, including those that take it
+synchronously in operation, and released as ``rst_core_n`` rises, two ``clk_core`` cycles (14.3 ns) earlier than
+through the first synchronizer. A pulse between two rising edges therefore
 resets the core without any clock edge in reset. The AHB ERROR window after a core reset (see Resets) ends one or
 two ``hclk`` cycles earlier than in operation, because 14.3 ns hold one or two ``hclk`` edges.
 

@@ -12,7 +12,7 @@ diff -ruN base/design.json drop/design.json
 diff -ruN base/rtl/desman_rtsa.sv drop/rtl/desman_rtsa.sv
 --- base/rtl/desman_rtsa.sv
 +++ drop/rtl/desman_rtsa.sv
-@@ -306,6 +306,36 @@
+@@ -316,6 +316,36 @@
          .burst_idle        (burst_idle)
      );
  
@@ -49,7 +49,7 @@ diff -ruN base/rtl/desman_rtsa.sv drop/rtl/desman_rtsa.sv
      // Register file
      logic        bus_req;
      logic [15:0] bus_addr;
-@@ -379,7 +409,15 @@
+@@ -390,7 +420,15 @@
          .count_addr        (count_addr),
          .count_wdata       (count_wdata),
          .count_ack         (count_ack),
@@ -696,7 +696,7 @@ diff -ruN base/rtl/rtsa_regs.sv drop/rtl/rtsa_regs.sv
  module rtsa_regs (
      input  logic        clk,
      input  logic        rst_n,
-@@ -82,7 +83,17 @@
+@@ -83,7 +84,17 @@
      output logic [10:0] count_addr,
      output logic [31:0] count_wdata,
      input  logic        count_ack,
@@ -715,7 +715,7 @@ diff -ruN base/rtl/rtsa_regs.sv drop/rtl/rtsa_regs.sv
  );
  
      localparam logic [31:0] IDENTIFICATION = 32'h5254_5341;
-@@ -111,12 +122,14 @@
+@@ -112,12 +123,14 @@
      logic       in_window;
      logic       in_counts;
      logic       in_registers;
@@ -731,7 +731,7 @@ diff -ruN base/rtl/rtsa_regs.sv drop/rtl/rtsa_regs.sv
      assign offset = bus_addr[7:2];
      assign trace_index = bus_addr[6:2];
  
-@@ -126,6 +139,30 @@
+@@ -127,6 +140,30 @@
      assign register_write = bus_req & bus_write & in_registers;
      assign register_read = bus_req & ~bus_write & in_registers;
  
@@ -762,7 +762,7 @@ diff -ruN base/rtl/rtsa_regs.sv drop/rtl/rtsa_regs.sv
      // Memory admission
      logic counts_open;
      logic memory_grant;
-@@ -236,7 +273,7 @@
+@@ -237,7 +274,7 @@
              irq_core <= 1'b0;
          end else begin
              irq_status <= (irq_status & ~irq_clear) | irq_events;
@@ -771,7 +771,7 @@ diff -ruN base/rtl/rtsa_regs.sv drop/rtl/rtsa_regs.sv
          end
      end
  
-@@ -361,12 +398,14 @@
+@@ -368,12 +405,14 @@
      // Answer
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -787,7 +787,7 @@ diff -ruN base/rtl/rtsa_regs.sv drop/rtl/rtsa_regs.sv
              bus_error <= memory_refuse | clear_refused;
              clear_counts <= command_taken & bus_wdata[0];
              pop_result <= command_taken & bus_wdata[1];
-@@ -376,6 +415,8 @@
+@@ -383,6 +422,8 @@
      always_ff @(posedge clk) begin
          if (register_read) begin
              bus_rdata <= read_value;

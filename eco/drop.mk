@@ -157,6 +157,8 @@ drop-signoff: drop-flow
 	step xcheck python3 scripts/xcheck.py $(DROP_ECO)/6_final.odb --build $(DROP_SIMS)/xcheck; \
 	step trigger_latency python3 scripts/trigger_latency.py $(DROP_ECO)/6_final.odb \
 	  --build $(DROP_SIMS)/trigger_latency; \
+	step memory_reset python3 scripts/memory_reset_check.py $(DROP_ECO)/6_final.odb --build $(DROP_SIMS)/memory_reset \
+	  --report $(DROP_SIMS)/memory_reset/memory_reset.txt; \
 	step layout_figures env BUILD_DIR=$(DROP_ECO) FIGURES_ODB=$(DROP_ECO)/6_final.odb \
 	  FIGURES_SPEF=$(DROP_ECO)/6_final UTILIZATION=$(DROP_UTILIZATION) FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
 	  $(OPENROAD) scripts/layout_figures.tcl; \

@@ -156,7 +156,7 @@ SIM_ODB ?= $(BUILD)/6_final.odb
 SIM_CHAINS ?= $(BUILD)/scan_chains.json
 SIM_SPEF ?= $(BUILD)/6_final
 SIMS := $(VIEWS)/sims
-SIM_STEPS := scan_shift xcheck trigger_latency layout_figures
+SIM_STEPS := scan_shift xcheck trigger_latency memory_reset layout_figures
 RUN_STEP = step() { name=$$1; shift; if "$$@" > $(VIEW_LOG)/$$name.log 2>&1; then status=pass; \
   else status=FAIL; failed=$$((failed + 1)); fi; \
   printf '%-16s %-4s | %s\n' $$name $$status "$$(tail -n 1 $(VIEW_LOG)/$$name.log)"; }; failed=0
@@ -164,6 +164,8 @@ STEP_scan_shift = python3 scripts/scan_shift.py $(SIM_ODB) $(SIM_CHAINS) \
   --build $(SIMS)/scan_shift
 STEP_xcheck = python3 scripts/xcheck.py $(SIM_ODB) --build $(SIMS)/xcheck
 STEP_trigger_latency = python3 scripts/trigger_latency.py $(SIM_ODB) --build $(SIMS)/trigger_latency
+STEP_memory_reset = python3 scripts/memory_reset_check.py $(SIM_ODB) --build $(SIMS)/memory_reset \
+  --report $(SIMS)/memory_reset/memory_reset.txt
 STEP_layout_figures = env FIGURES_ODB=$(SIM_ODB) FIGURES_SPEF=$(SIM_SPEF) \
   FIGURES_REPORT=$(SIMS)/layout_figures/layout_figures.txt $(OPENROAD) scripts/layout_figures.tcl
 

@@ -45,14 +45,18 @@ module desman_rtsa #(
     // Scan chains are stitched after placement
     assign scan_out = 8'd0;
 
-    // Core reset
+    // Core reset: at once for the port flops and the bridge's handshake, at a clock edge for the rest
+    logic port_rst_n;
     logic rst_n;
+    logic test_rst_n;
 
     rtsa_reset_sync u_reset_sync (
-        .clk        (clk_core),
-        .rst_n      (rst_core_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (rst_n)
+        .clk           (clk_core),
+        .rst_n         (rst_core_n),
+        .test_mode     (test_mode),
+        .rst_sync_n    (port_rst_n),
+        .rst_clocked_n (rst_n),
+        .test_rst_n    (test_rst_n)
     );
 
     // Control from the registers
@@ -118,6 +122,8 @@ module desman_rtsa #(
     rtsa_capture u_capture (
         .clk          (clk_core),
         .rst_n        (rst_n),
+        .test_rst_n   (test_rst_n),
+        .port_rst_n   (port_rst_n),
         .scan_en      (scan_en),
         .s_iq_tvalid  (s_iq_tvalid),
         .s_iq_tready  (s_iq_tready),
@@ -203,6 +209,8 @@ module desman_rtsa #(
     rtsa_mask u_mask (
         .clk             (clk_core),
         .rst_n           (rst_n),
+        .test_rst_n      (test_rst_n),
+        .port_rst_n      (port_rst_n),
         .scan_en         (scan_en),
         .y_valid         (y_valid),
         .y_pos           (y_pos),
@@ -233,6 +241,7 @@ module desman_rtsa #(
     rtsa_stream_out u_stream (
         .clk           (clk_core),
         .rst_n         (rst_n),
+        .port_rst_n    (port_rst_n),
         .scan_en       (scan_en),
         .m_valid       (m_valid),
         .m_pos         (m_pos),
@@ -253,6 +262,7 @@ module desman_rtsa #(
     rtsa_persist u_persist (
         .clk           (clk_core),
         .rst_n         (rst_n),
+        .test_rst_n    (test_rst_n),
         .scan_en       (scan_en),
         .l_valid       (l_valid),
         .l_pos         (l_pos),
@@ -319,6 +329,7 @@ module desman_rtsa #(
     rtsa_regs u_regs (
         .clk               (clk_core),
         .rst_n             (rst_n),
+        .test_rst_n        (test_rst_n),
         .bus_req           (bus_req),
         .bus_addr          (bus_addr),
         .bus_write         (bus_write),
@@ -406,7 +417,8 @@ module desman_rtsa #(
         .core_ready      (core_ready),
         .irq_pending     (irq_pending),
         .clk             (clk_core),
-        .rst_n           (rst_n),
+        .rst_n           (port_rst_n),
+        .bus_rst_n       (rst_n),
         .bus_req         (bus_req),
         .bus_addr        (bus_addr),
         .bus_write       (bus_write),

@@ -22,6 +22,7 @@ module rtsa_bridge (
     // clk_core half
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        bus_rst_n,
     output logic        bus_req,
     output logic [15:0] bus_addr,
     output logic        bus_write,
@@ -129,13 +130,11 @@ module rtsa_bridge (
             core_alive <= 1'b0;
             pending <= 1'b0;
             acknowledge <= 1'b0;
-            bus_req <= 1'b0;
         end else begin
             alive_stage <= {alive_stage[0], 1'b1};
             if (recovered) begin
                 core_alive <= 1'b1;
             end
-            bus_req <= accept;
             if (accept) begin
                 pending <= 1'b1;
             end else if (bus_done) begin
@@ -146,6 +145,16 @@ module rtsa_bridge (
             end else if (~request_seen) begin
                 acknowledge <= 1'b0;
             end
+        end
+    end
+
+    // The request into the register file takes the reset at a clock edge with the register file, so that a
+    // transfer is either taken whole at an edge or not at all
+    always_ff @(posedge clk or negedge bus_rst_n) begin
+        if (!bus_rst_n) begin
+            bus_req <= 1'b0;
+        end else begin
+            bus_req <= accept;
         end
     end
 

@@ -8,6 +8,8 @@
 module rtsa_capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
+    input  logic        test_rst_n,
     input  logic        scan_en,
 
     // IQ stream
@@ -171,10 +173,7 @@ module rtsa_capture (
             write_offset <= 7'd0;
             read_frame <= 4'd0;
             slot_active <= 1'b0;
-            slot_pos <= 8'd0;
-            slot_frame <= 1'b0;
             slot_index <= 3'd0;
-            s_iq_tready <= 1'b0;
             capture_idle <= 1'b1;
             stall_event <= 1'b0;
         end else begin
@@ -183,14 +182,35 @@ module rtsa_capture (
             write_offset <= write_offset_next;
             read_frame <= read_frame_next;
             slot_active <= slot_next;
-            slot_pos <= slot_active ? slot_pos + 8'd1 : 8'd0;
-            slot_frame <= slot_frame_next;
             if (take_frame) begin
                 slot_index <= read_frame[2:0];
             end
-            s_iq_tready <= ready_next;
             capture_idle <= ~capture_run & ~slot_frame_next;
             stall_event <= capture_run & s_iq_tvalid & ~s_iq_tready;
+        end
+    end
+
+    // The slot position and frame flag drive the window memory's address and enable, so in operation they take
+    // the reset at a clock edge like data and never switch inside the macro's setup window
+    always_ff @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            slot_pos <= 8'd0;
+            slot_frame <= 1'b0;
+        end else if (!rst_n) begin
+            slot_pos <= 8'd0;
+            slot_frame <= 1'b0;
+        end else begin
+            slot_pos <= slot_active ? slot_pos + 8'd1 : 8'd0;
+            slot_frame <= slot_frame_next;
+        end
+    end
+
+    // TREADY falls as soon as the core enters reset
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            s_iq_tready <= 1'b0;
+        end else begin
+            s_iq_tready <= ready_next;
         end
     end
 

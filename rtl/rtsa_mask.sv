@@ -6,6 +6,8 @@
 module rtsa_mask (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
+    input  logic        test_rst_n,
     input  logic        scan_en,
 
     input  logic        y_valid,
@@ -103,38 +105,59 @@ module rtsa_mask (
     assign upper_hit = engaged_s4 && (l_power > limit_word[31:16]);
     assign lower_hit = engaged_s4 && (l_power < limit_word[15:0]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            run_sampled <= 1'b0;
+    // In operation the engagement flags take the reset at a clock edge like data, because engaged_s2 enables the
+    // limit memory
+    always_ff @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
             engaged_s1 <= 1'b0;
             engaged_s2 <= 1'b0;
             engaged_s3 <= 1'b0;
             engaged_s4 <= 1'b0;
             engaged_s5 <= 1'b0;
+        end else if (!rst_n) begin
+            engaged_s1 <= 1'b0;
+            engaged_s2 <= 1'b0;
+            engaged_s3 <= 1'b0;
+            engaged_s4 <= 1'b0;
+            engaged_s5 <= 1'b0;
+        end else begin
+            engaged_s1 <= engaged_s0;
+            engaged_s2 <= engaged_s1;
+            engaged_s3 <= engaged_s2;
+            engaged_s4 <= engaged_s3;
+            engaged_s5 <= engaged_s4;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_sampled <= 1'b0;
             limit_enable <= 1'b0;
             ack_pending <= 1'b0;
             mask_ack <= 1'b0;
             m_valid <= 1'b0;
             m_upper <= 1'b0;
             m_lower <= 1'b0;
-            trigger <= 1'b0;
             mask_idle <= 1'b1;
         end else begin
             run_sampled <= mask_run;
-            engaged_s1 <= engaged_s0;
-            engaged_s2 <= engaged_s1;
-            engaged_s3 <= engaged_s2;
-            engaged_s4 <= engaged_s3;
-            engaged_s5 <= engaged_s4;
             limit_enable <= mask_run || engaged_s0;
             ack_pending <= mask_req;
             mask_ack <= ack_pending;
             m_valid <= l_valid;
             m_upper <= upper_hit;
             m_lower <= lower_hit;
-            trigger <= (m_upper && trig_upper_en) || (m_lower && trig_lower_en);
             mask_idle <= !(mask_run || run_sampled || engaged_s1 || engaged_s2 || engaged_s3 || engaged_s4 ||
                            engaged_s5 || trigger);
+        end
+    end
+
+    // The trigger falls as soon as the core enters reset
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            trigger <= 1'b0;
+        end else begin
+            trigger <= (m_upper && trig_upper_en) || (m_lower && trig_lower_en);
         end
     end
 

@@ -5,6 +5,7 @@
 module rtsa_persist (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_rst_n,
     input  logic        scan_en,
 
     input  logic        l_valid,
@@ -193,6 +194,7 @@ module rtsa_persist (
         ) u_bank (
             .clk           (clk),
             .rst_n         (rst_n),
+            .test_rst_n    (test_rst_n),
             .scan_en       (scan_en),
             .engine_enable (engine_enable),
             .bin_valid     (bin_valid),

@@ -7,6 +7,7 @@ module rtsa_persist_bank #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_rst_n,
     input  logic        scan_en,
 
     input  logic        engine_enable,
@@ -43,8 +44,17 @@ module rtsa_persist_bank #(
 
     assign selected = (select_bank == 3'(BANK));
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The flags drive the macro's enables, address select and data select, so in operation they take the reset
+    // at a clock edge like data and never switch inside the macro's setup window
+    always_ff @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            inc_s6 <= 1'b0;
+            inc_s7 <= 1'b0;
+            inc_s8 <= 1'b0;
+            read_s6 <= 1'b0;
+            write_s6 <= 1'b0;
+            zero_s6 <= 1'b0;
+        end else if (!rst_n) begin
             inc_s6 <= 1'b0;
             inc_s7 <= 1'b0;
             inc_s8 <= 1'b0;

@@ -6,6 +6,7 @@
 module rtsa_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_rst_n,
 
     // Transfers from the bridge
     input  logic        bus_req,
@@ -328,8 +329,14 @@ module rtsa_regs (
     logic [10:0] memory_addr;
     logic [31:0] memory_wdata;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The requests drive the memories' enables, writes and address selects, so in operation they take the reset
+    // at a clock edge like data and never switch inside a macro's setup window
+    always_ff @(posedge clk or negedge test_rst_n) begin
+        if (!test_rst_n) begin
+            win_req <= 1'b0;
+            mask_req <= 1'b0;
+            count_req <= 1'b0;
+        end else if (!rst_n) begin
             win_req <= 1'b0;
             mask_req <= 1'b0;
             count_req <= 1'b0;

@@ -8,6 +8,7 @@
 module rtsa_stream_out (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     input  logic        scan_en,
 
     input  logic        m_valid,
@@ -164,22 +165,29 @@ module rtsa_stream_out (
             run_delay <= '0;
             control <= '0;
             stream_idle <= 1'b1;
-            m_spec_tvalid <= 1'b0;
-            m_spec_tlast <= 1'b0;
         end else begin
             run_delay <= {run_delay[4:0], stream_run};
             control <= control_next;
+            stream_idle <= !(stream_run || (run_delay != 6'd0) || sending || (count != 5'd0) || m_spec_tvalid);
+        end
+    end
+
+    // TVALID and TLAST fall as soon as the core enters reset
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            m_spec_tvalid <= 1'b0;
+            m_spec_tlast <= 1'b0;
+        end else begin
             if (port_free) begin
                 m_spec_tvalid <= control.count != 5'd0;
             end
             if (dequeue) begin
                 m_spec_tlast <= (head_bin == 8'd255) || head_cut;
             end
-            stream_idle <= !(stream_run || (run_delay != 6'd0) || sending || (count != 5'd0) || m_spec_tvalid);
         end
     end
 
-    // Port data flops; TLAST is reset with the control flops so that no control output is unknown
+    // Port data flops; TLAST is reset with TVALID so that no control output is unknown
     always_ff @(posedge clk) begin
         if (dequeue) begin
             m_spec_tdata <= {head[29:26], head_bin, head_bin == 8'd0, head_cut, head[17:0]};
