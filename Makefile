@@ -209,7 +209,7 @@ ci-flow:
 # finding, is an error
 FLOW_FAULTS := unmatched_sdc:sdc unconstrained:constrained macro_overlap:macros supply:supply
 FLOORPLAN_FAULTS := utilization:utilization halo:halo pin_side:pins orientation:orientation \
-  routing_layer:routing density:density
+  routing_layer:routing density:density seven_chains:chains unstitched:stitching lockup:domains
 check-faults: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/reports/faults
 	@for item in $(FLOW_FAULTS:%=flow:%) $(FLOORPLAN_FAULTS:%=floorplan:%); do \

@@ -149,7 +149,8 @@ Scan
 Eight chains are stitched by placement after global placement. Seven hold only ``clk_core`` flops. The eighth
 holds every ``hclk`` flop, then a lockup latch (``sg13g2_dllrq_1``, open while the hclk clock is low), then
 ``clk_core`` flops. Each synchronizer's first stage is followed directly by its second stage, and no chain ends on
-a first stage. The chains are balanced within one flop (876 or 877 flops in the first stitched placement).
+a first stage. The chains are balanced within one flop (876 or 877 flops in the first stitched placement). The
+project's floorplan check traces every chain of the placed database back from its scan output and holds it to this.
 
 Spare cells
 -----------

@@ -1,6 +1,6 @@
 # Placed design and flow settings against the floorplan targets, with the density by region and bin.
 # CHECK_FAULT plants one known error first (utilization, halo, pin_side, orientation, routing_layer,
-# density) to show that its check fails.
+# density, seven_chains, unstitched, lockup) to show that its check fails.
 source flow/setup.tcl
 source flow/plan.tcl
 
@@ -56,6 +56,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Scan ports by plain name, escaped or not
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+  set port [string map {\\ {}} [$bterm getName]]
+  if {[string match scan_* $port]} {
+    dict set scan_ports $port $bterm
+  }
+}
+
 # Planted faults
 switch -- $fault {
   utilization {
@@ -79,6 +88,45 @@ switch -- $fault {
   }
   density {
     set main_limit 0.30
+  }
+  seven_chains {
+    # Chain 7 behind chain 6
+    set tail [[dict get $scan_ports {scan_out[6]}] getNet]
+    foreach iterm [[[dict get $scan_ports {scan_in[7]}] getNet] getITerms] {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    [dict get $scan_ports {scan_out[6]}] disconnect
+  }
+  unstitched {
+    # The first flop between two others leaves its chain, whose neighbours close the gap
+    foreach inst $cells {
+      if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set gap [[$inst findITerm SCD] getNet]
+      set before [$gap getFirstOutput]
+      set after [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {
+        expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+      }]
+      if {$before ne "NULL" && [[$before getMTerm] getName] eq "Q" && [llength $after] == 1} {
+        [lindex $after 0] disconnect
+        [lindex $after 0] connect $gap
+        [$inst findITerm SCD] disconnect
+        break
+      }
+    }
+  }
+  lockup {
+    # Lockup latch bypassed
+    set latch [$block findInst scan_lockup_latch]
+    set bypass [[$latch findITerm D] getNet]
+    foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $bypass
+      }
+    }
   }
 }
 
@@ -340,6 +388,265 @@ if {$main_peak > $main_limit} {
     $main_peak_at [expr {100 * $main_limit}]]
 }
 
+# Scan chains
+proc plain {object} {
+  string map {\\ {}} [$object getName]
+}
+
+# Driver of a net back through buffers and delay cells: {port name}, {pin iterm} or none
+proc scan_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [plain $bterm]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate4sd\d)_\d+$} [[$inst getMaster] getName]]} {
+      return [list pin $driver]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+# Clock port behind a clock net, back through buffers, inverters and clock gates
+proc clock_port {net} {
+  global clock_ports
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {[info exists clock_ports($name)]} {
+    return $clock_ports($name)
+  }
+  set clock_ports($name) ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set clock_ports($name) [plain $bterm]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$clock_ports($name) eq "" && $driver ne "NULL"} {
+    foreach pin {CLK A} {
+      set input [[$driver getInst] findITerm $pin]
+      if {$input ne "NULL"} {
+        set clock_ports($name) [clock_port [$input getNet]]
+        break
+      }
+    }
+  }
+  return $clock_ports($name)
+}
+
+proc examples {names} {
+  set shown [join [lrange $names 0 2] ", "]
+  expr {[llength $names] > 3 ? "$shown and [expr {[llength $names] - 3}] more" : $shown}
+}
+
+set scan_flops {}
+set spare_flops 0
+set unscanned {}
+foreach inst $cells {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      lappend scan_flops $inst
+    }
+  } elseif {[regexp {^sg13g2_(df|dl[hl])} [[$inst getMaster] getName]] && [$inst getName] ne "scan_lockup_latch"} {
+    lappend unscanned [plain $inst]
+  }
+}
+if {[llength $unscanned]} {
+  finding stitching "[llength $unscanned] registers have no scan: [examples $unscanned]"
+}
+
+# Each chain traced back from scan_out[i] to its scan input, one scan flop or latch at a time
+set chain_target 8
+set outputs [lsort -integer [lmap port [dict keys $scan_ports] {
+  expr {[regexp {^scan_out\[(\d+)\]$} $port -> index] ? $index : [continue]}
+}]]
+set chains {}
+set chain_of {}
+set breaks {}
+set shared {}
+foreach index $outputs {
+  set order {}
+  set seen {}
+  set start ""
+  set source [scan_source [[dict get $scan_ports "scan_out\[$index\]"] getNet]]
+  while {$start eq ""} {
+    lassign $source kind item
+    if {$kind eq "port"} {
+      set start $item
+      break
+    }
+    if {$kind ne "pin"} {
+      set cut [expr {[llength $order] ? "before [plain [lindex $order end]]" : "from its chain"}]
+      lappend breaks "scan_out\[$index\] is cut $cut"
+      break
+    }
+    set inst [$item getInst]
+    set pin [[$item getMTerm] getName]
+    if {$pin eq "Q" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      set input SCD
+    } elseif {$pin eq "Q" && [regexp {^sg13g2_dl[hl]} [[$inst getMaster] getName]]} {
+      set input D
+    } else {
+      lappend breaks "scan_out\[$index\] leads back to [plain $inst]/$pin, which is neither a scan flop nor a latch"
+      break
+    }
+    if {[dict exists $seen $inst]} {
+      lappend breaks "scan_out\[$index\] leads back into a loop at [plain $inst]"
+      break
+    }
+    dict set seen $inst 1
+    lappend order $inst
+    set source [scan_source [[$inst findITerm $input] getNet]]
+  }
+  set order [lreverse $order]
+  if {$start ne "" && $start ne "scan_in\[$index\]"} {
+    lappend breaks "scan_out\[$index\] leads back to $start"
+  }
+  if {$start ne ""} {
+    dict set chains $index $order
+  }
+  foreach inst $order {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    } elseif {[string match spare_* [$inst getName]]} {
+      finding stitching "spare flop [plain $inst] is in chain $index"
+      incr spare_flops -1
+    } elseif {[dict exists $chain_of $inst]} {
+      lappend shared "[plain $inst] ([dict get $chain_of $inst] and $index)"
+    }
+    dict set chain_of $inst $index
+  }
+}
+set inputs [llength [lsearch -all -regexp [dict keys $scan_ports] {^scan_in\[\d+\]$}]]
+if {[dict size $chains] != $chain_target || [llength $outputs] != $chain_target || $inputs != $chain_target} {
+  finding chains "[dict size $chains] chains from $inputs scan inputs to [llength $outputs] scan outputs,\
+    the target is $chain_target"
+}
+foreach text $breaks {
+  finding chains $text
+}
+if {[llength $shared]} {
+  finding stitching "[llength $shared] scan flops in two chains: [examples $shared]"
+}
+
+# Every scan flop in a chain, on scan_en
+set loose {}
+set enables {}
+set disabled {}
+foreach inst $scan_flops {
+  if {![dict exists $chain_of $inst]} {
+    lappend loose [plain $inst]
+  }
+  set net [[$inst findITerm SCE] getNet]
+  set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+  if {![dict exists $enables $key]} {
+    dict set enables $key [expr {$net eq "NULL" ? "none" : [scan_source $net]}]
+  }
+  if {[dict get $enables $key] ne {port scan_en}} {
+    lappend disabled [plain $inst]
+  }
+}
+if {[llength $loose]} {
+  finding stitching "[llength $loose] of [llength $scan_flops] scan flops in no chain: [examples $loose]"
+}
+if {[llength $disabled]} {
+  finding scan_enable "[llength $disabled] scan flops take SCE from elsewhere than scan_en: [examples $disabled]"
+}
+
+# Clock domains: one to a chain, and from hclk into clk_core only through the lockup latch
+array set clock_ports {}
+set hclk_chains {}
+set hclk_flops 0
+set crossings {}
+set lengths {}
+dict for {index order} $chains {
+  set previous ""
+  set latch ""
+  set position 0
+  foreach inst $order {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      if {$previous eq "" || $latch ne ""} {
+        finding domains "chain $index has [plain $inst] where no latch belongs"
+      }
+      set latch $inst
+      continue
+    }
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    if {$domain eq "hclk"} {
+      incr hclk_flops
+      if {$index ni $hclk_chains} {
+        lappend hclk_chains $index
+      }
+    } elseif {$domain ne "clk_core"} {
+      finding domains "[plain $inst] in chain $index has no clock port behind its clock ('$domain')"
+    }
+    if {$latch ne ""} {
+      set lockup [expr {[$latch getName] eq "scan_lockup_latch" && [[$latch getMaster] getName] eq "sg13g2_dllrq_1"}]
+      if {$lockup && $previous_domain eq "hclk" && $domain eq "clk_core" &&
+          [clock_port [[$latch findITerm GATE_N] getNet]] eq "hclk"} {
+        lappend crossings "in chain $index after flop $position"
+      } else {
+        finding domains "chain $index passes [plain $latch] ([[$latch getMaster] getName]) from $previous_domain to\
+          $domain before [plain $inst]"
+      }
+    } elseif {$previous ne "" && $domain ne $previous_domain} {
+      finding domains "chain $index passes from $previous_domain to $domain at [plain $inst] without the lockup latch"
+    }
+    incr position
+    set previous $inst
+    set previous_domain $domain
+    set latch ""
+  }
+  if {$latch ne ""} {
+    finding domains "chain $index ends on [plain $latch]"
+  }
+  lappend lengths $position
+}
+if {[llength $hclk_chains] > 1} {
+  finding domains "hclk flops lie in chains [join $hclk_chains {, }], not in one"
+}
+if {[llength $crossings] > 1} {
+  finding domains "the chains pass into clk_core [llength $crossings] times: [join $crossings {, }]"
+}
+if {[$block findInst scan_lockup_latch] ne "NULL" && ![llength $crossings]} {
+  finding domains "scan_lockup_latch is in no chain between hclk and clk_core"
+}
+
+# Chain lengths within one flop of each other
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  finding balance "the chains hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+    more than one flop apart"
+}
+
+# A synchronizer's first stage followed by its second
+dict for {index order} $chains {
+  foreach inst $order next [lrange $order 1 end] {
+    if {![string match *.stage1_reg [$inst getName]]} {
+      continue
+    }
+    if {$next eq ""} {
+      finding synchronizer "chain $index ends on [plain $inst]"
+    } elseif {[[$next getMaster] findMTerm SCD] eq "NULL" ||
+        [scan_source [[$next findITerm D] getNet]] ne [list pin [$inst findITerm Q]]} {
+      finding synchronizer "[plain $inst] in chain $index is followed by [plain $next], not by its second stage"
+    }
+  }
+}
+set scan_summary [format "scan %d chains of %s flops (%d flops in chains, %d on hclk), lockup latch %s,\
+  %d spare flops outside" [dict size $chains] [join $lengths /] [dict size $chain_of] $hclk_flops \
+  [expr {[llength $crossings] ? [join $crossings {, }] : "none"}] $spare_flops]
+
 # Result
 set result [expr {$fault eq "" ? "$reports/check_floorplan.txt" : "$reports/faults/check_floorplan_$fault.txt"}]
 file mkdir [file dirname $result]
@@ -352,6 +659,7 @@ puts $out [format "utilization %.1f%% (%d cells, %.0f um2 over %.0f um2 of core 
   [expr {[dict get $figures core_area] - [dict get $figures macro_area]}]]
 puts $out [format "main region peak bin density %.1f%% at %s (bins of %.2f x %.2f um)" [expr {100 * $main_peak}] \
   $main_peak_at $bin_width $bin_height]
+puts $out $scan_summary
 puts $out ""
 puts $out [format "%-22s %10s %10s %8s" region "rows um2" "cells um2" density]
 puts $out [join $region_lines "\n"]
