@@ -1,18 +1,18 @@
 name,figure,value
 desman_rtsa-base,bench_spectrum_cycles,256
-desman_rtsa-base,cell_area_um2,925812
+desman_rtsa-base,cell_area_um2,934581
 desman_rtsa-base,core_area_um2,3.06004e+06
 desman_rtsa-base,die_area_um2,3.21798e+06
 desman_rtsa-base,excepted_endpoints,991
 desman_rtsa-base,exceptions,24
-desman_rtsa-base,hold_slack_ns,0.062181
+desman_rtsa-base,hold_slack_ns,0.06005
 desman_rtsa-base,max_delays_ns,7
 desman_rtsa-base,period_ns,7.142
-desman_rtsa-base,power_mw,35.5417
-desman_rtsa-base,setup_slack_ns,0.251374
-desman_rtsa-base,synth_cells,41671
-desman_rtsa-base,timed_endpoints,35180
-desman_rtsa-base,wire_length_um,3.173e+06
+desman_rtsa-base,power_mw,36.5024
+desman_rtsa-base,setup_slack_ns,0.297561
+desman_rtsa-base,synth_cells,41223
+desman_rtsa-base,timed_endpoints,35246
+desman_rtsa-base,wire_length_um,3.2142e+06
 desman_rtsa-drop,bench_spectrum_cycles,256
 desman_rtsa-drop,cell_area_um2,1.01819e+06
 desman_rtsa-drop,core_area_um2,3.06004e+06
