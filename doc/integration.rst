@@ -120,9 +120,12 @@ run). The hand-off figures leave it out, because the chip drives the pins with i
 Resets
 ------
 
-``rst_core_n`` is asynchronous. It is asserted at once and released through a two-flop synchronizer, so the core
-leaves reset on the second rising edge of ``clk_core`` after ``rst_core_n`` rises. Its path to the synchronizer is
-bounded to 7.0 ns and has no hold check. AHB accesses get ERROR while the core is in reset and for up to 12 ``hclk``
+``rst_core_n`` is asynchronous. It holds ``s_iq_tready``, ``m_spec_tvalid``, ``m_spec_tlast`` and ``trigger`` low at
+once and is released through a two-flop synchronizer, so the ports leave reset on the second rising edge of
+``clk_core`` after ``rst_core_n`` rises. The rest of the core takes the reset from a second synchronizer, two
+edges later on both assertion and release, so that no memory input switches between clock edges (Desman-RTSA
+specification, Resets). ``clk_core`` must therefore run for four cycles after ``rst_core_n`` falls for the reset to
+reach every core register. Its path to the first synchronizer is bounded to 7.0 ns and has no hold check. AHB accesses get ERROR while the core is in reset and for up to 12 ``hclk``
 cycles after ``rst_core_n`` rises (see Desman-RTSA interface, Where requests meet).
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite fabrics do. The block uses it without a
@@ -200,8 +203,8 @@ chain       flops    clk_core  hclk    lockup latch
 
 Chain 5 starts with every ``hclk`` flop and passes into ``clk_core`` through ``scan_lockup_latch``
 (``sg13g2_dllrq_1``), which is open while ``hclk`` is low. The tester must therefore pulse both clocks in phase at
-20 MHz. ``scan_en`` high selects shift and opens every clock gate. ``test_mode`` high bypasses the core reset
-synchronizer, so that the tester drives the core reset straight from ``rst_core_n``. In operation both must be held
+20 MHz. ``scan_en`` high selects shift and opens every clock gate. ``test_mode`` high bypasses both core reset
+synchronizers, so that the tester drives the core reset straight from ``rst_core_n``. In operation both must be held
 low. The shift constraints leave hold from ``hclk`` into ``clk_core`` untimed, because the lockup latch holds its
 bit while ``hclk`` is high, for half a shift cycle (25 ns). The chip's skew between the two clock pins in shift must
 stay well inside that, less the block's own difference between the two trees (1.898 ns at the slow corner).

@@ -7,9 +7,9 @@ VIEW_LOG := $(VIEWS)/logs
 # Without REVISION the views are built for the base, and for the drop once its database exists.
 VIEW_BUILD_base ?= $(BUILD)
 VIEW_BUILD_drop ?= build/drop/eco
-# The defaults name the release run of release 1.3 (rel13b), whose databases make signoff rebuilds
-VIEW_RUN_base ?= rel13b
-VIEW_RUN_drop ?= rel13b
+# The defaults name the release run of release 1.4 (rel14c), whose databases make signoff rebuilds
+VIEW_RUN_base ?= rel14c
+VIEW_RUN_drop ?= rel14c
 REVISION ?= base $(if $(wildcard $(VIEW_BUILD_drop)/6_final.odb),drop)
 
 VIEW_MODES := func shift

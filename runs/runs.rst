@@ -94,3 +94,9 @@ run did not reach that stage.
    83, rel13a, "make signoff at e0f7757 from an empty build folder: both revisions routed clean and stopped in the final stage, where the scan-input step took the input ports' diodes for buffers (global-route figures of the base)", +0.015, 0.000, +0.047, 0, 0, "919,607", "Spare cells and antenna diodes"
    84, rel13b, "make signoff at 39c098c from an empty build folder (2 h 57 min): base 29 of 30 sign-off checks, record failed (excepted endpoints), own scripts pass; views and views-faults pass; figures of the base", +0.251, 0.000, +0.062, 0, 0, "925,812", "Spare cells and antenna diodes"
    85, rel13b-drop, "the drop of rel13b: 30 of 31 sign-off checks, record failed (excepted endpoints, power 37.50 mW, +2.08%), own scripts, floorplan comparison with spares and floorplan checks pass", +0.219, 0.000, +0.060, 0, 0, "1,018,187", "Spare cells and antenna diodes"
+   86, rel14a, "make signoff at e36f616 from an empty build folder: the base through its final stage and the base's record run (flow's timing); the drop's placement failed the floorplan check (densest main-region bin 73.0%), so its layout and the run were stopped", +0.298, 0.000, +0.060, 0, 0, "934,581", "Core reset at a clock edge and release run rel14"
+   87, place-E1-drop, "drop placement, cells of main-region bins over 69% padded by 2 sites and legalized again: densest bin 71.5%, check passes (taken)", -0.452, -5.051, -, -, -, "893,387", "Core reset at a clock edge and release run rel14"
+   88, place-E2-drop, "drop placement, 3 sites over 67%: densest bin 70.9%, more cells moved", -0.452, -5.379, -, -, -, "893,387", "Core reset at a clock edge and release run rel14"
+   89, rel14b, "make drop-layout at f32d5b2 in rel14a's build folder (1 h 58 min), then the drop's record run (flow's timing after the drop's ECO)", +0.078, 0.000, +0.061, 0, 0, "1,019,992", "Core reset at a clock edge and release run rel14"
+   90, rel14c, "make signoff at 04c616e in rel14a's build folder, every stage current (1 h 26 min): SIGNOFF PASS base, own scripts pass; figures of the base", +0.298, 0.000, +0.060, 0, 0, "934,581", "Core reset at a clock edge and release run rel14"
+   91, rel14c-drop, "the drop of rel14c: SIGNOFF PASS drop, own scripts, floorplan comparison with spares and floorplan checks (71.5%) pass", +0.078, 0.000, +0.061, 0, 0, "1,019,992", "Core reset at a clock edge and release run rel14"
