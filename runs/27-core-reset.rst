@@ -140,4 +140,6 @@ base's, up to 241.9 at (1120.01, 293.2) inside persistence bank 1, the place tha
     check_floorplan caught lockup: FAIL domains: chain 5 passes from hclk to clk_core at u_burst.gen_trace[5].entry_reg[15] without the lockup latch
     memory_reset caught test_mode: FAIL memory resets: 10 memories, 518 registers in the logic before their inputs, 52 findings
 
-Not run in rel14c: ``make views-faults``, ``make area`` and the antenna probe (the probe ran by hand on the same GDS files, above).
+``make views`` at b3ea20c then wrote and checked both revisions' hand-off views in the same build folder
+(``CHECK VIEWS PASS`` for the base and the drop, 794 s). Not run on rel14's databases: ``make views-faults`` and
+``make area``. The antenna probe is outside ``make signoff`` and ran by hand on the same GDS files (above).

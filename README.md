@@ -58,7 +58,8 @@ figures were renewed from the base's and the drop's final databases (`signoff ru
 then ran at 04c616e in that build folder (rel14c, 1 hour 26 minutes), whose every stage was current by content, so
 it ran both sign-offs and the own scripts on those databases. No single `make signoff` from an empty build folder
 has run at 04c616e itself: the base's databases come from e36f616, whose layout inputs are the same as 04c616e's.
-Excerpt: `runs/release-1.4-signoff.txt`.
+`make views` then wrote and checked both revisions' hand-off views in that build folder (`CHECK VIEWS PASS` for
+each, 13 minutes). Excerpt: `runs/release-1.4-signoff.txt`.
 
 | figure (sign-off) | base, release 1.3 (rel13b) | base, release 1.4 (rel14c) | drop, release 1.3 (rel13b) | drop, release 1.4 (rel14c) |
 |---|---|---|---|---|
