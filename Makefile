@@ -96,10 +96,10 @@ INPUTS_place = $(SETUP) flow/plan.tcl flow/place.tcl flow/scan.tcl $(FLOW_SDC_FI
 VARS_cts = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN)
 INPUTS_cts = $(SETUP) flow/eco.tcl flow/cts.tcl $(FLOW_SDC_FILES)
 VARS_grt = $(FLOW_SDC) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_ADJUSTMENT)
-INPUTS_grt = $(SETUP) flow/grt.tcl $(FLOW_SDC_FILES)
+INPUTS_grt = $(SETUP) flow/diodes.tcl flow/grt.tcl $(FLOW_SDC_FILES)
 INPUTS_route = $(SETUP) flow/route.tcl
 VARS_final = $(FLOW_SDC) $(SHIFT_SDC) $(FINAL_HOLD_MARGIN) $(FINAL_EXTRACTED_ECO) $(FINAL_ECO_SETUP_MARGIN) $(ROUTE_ADJUSTMENT)
-INPUTS_final = $(SETUP) flow/eco.tcl flow/extract.tcl flow/final.tcl flow/eco_final.tcl flow/eco_extracted.tcl \
+INPUTS_final = $(SETUP) flow/diodes.tcl flow/eco.tcl flow/extract.tcl flow/final.tcl flow/eco_final.tcl flow/eco_extracted.tcl \
   flow/fill.tcl flow/final_timing.tcl $(SDC_FILES)
 INPUTS_gds = flow/gds.py flow/layout_image.py
 INPUTS_check_flow = $(SETUP) flow/plan.tcl flow/check_flow.tcl $(SDC_FILES)

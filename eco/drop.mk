@@ -90,8 +90,8 @@ DROP_ECO_SETUP_MARGIN ?= 0.25
 DROP_ECO_LOG := $(DROP_ECO)/logs
 DROP_ECO_ENV := env BUILD_DIR=$(DROP_ECO)
 DROP_ECO_TIME = /usr/bin/time -f '%e s' -o $(DROP_ECO_LOG)/$(1).time
-DROP_ECO_INPUTS = $(SETUP) flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/layout_image.py flow/eco_extracted.tcl \
-  $(FLOW_SDC_FILES) $(DROP_SHIFT_SDC)
+DROP_ECO_INPUTS = $(SETUP) flow/diodes.tcl flow/extract.tcl flow/final_timing.tcl flow/gds.py flow/layout_image.py \
+  flow/eco_extracted.tcl $(FLOW_SDC_FILES) $(DROP_SHIFT_SDC)
 
 $(DROP_ECO)/stamps/eco.digest: FORCE
 	@mkdir -p $(@D)
@@ -141,7 +141,8 @@ drop-checks:
 	  python3 flow/density_map.py $(DROP_BUILD)/reports/density.csv --out $(DROP_BUILD)/reports/density.png; \
 	  sed -n '1,20p' $(DROP_BUILD)/reports/check_floorplan.txt; exit $$status
 
-# The drop's whole sign-off run and the project's own scripts on its final layout
+# The drop's whole sign-off run and the project's own scripts on its final layout, the stricter antenna probe
+# among them
 DROP_SIGNOFF_OUT := build/signoff/desman_rtsa-drop
 DROP_SIMS := $(DROP)/sims
 drop-signoff: drop-flow
@@ -162,6 +163,7 @@ drop-signoff: drop-flow
 	step layout_figures env BUILD_DIR=$(DROP_ECO) FIGURES_ODB=$(DROP_ECO)/6_final.odb \
 	  FIGURES_SPEF=$(DROP_ECO)/6_final UTILIZATION=$(DROP_UTILIZATION) FIGURES_REPORT=$(DROP_SIMS)/layout_figures/layout_figures.txt \
 	  $(OPENROAD) scripts/layout_figures.tcl; \
+	step antenna_probe python3 scripts/antenna_probe.py $(DROP_ECO)/6_final.gds --out $(DROP_SIMS)/antenna_probe; \
 	test $$failed -eq 0
 
 # Cell area by class of both revisions at every stage that keeps a database (scripts/area_by_class.tcl)

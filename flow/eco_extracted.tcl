@@ -23,6 +23,7 @@
 # ECO_PREFIX starts the names of its buffers, nets and reports.
 source flow/setup.tcl
 source flow/fill.tcl
+source flow/diodes.tcl
 set from $::env(ECO_FROM)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 set prefix $::env(ECO_PREFIX)
@@ -175,6 +176,9 @@ repair_hold $hold_margin
 if {$count} {
   unset_dont_touch [get_cells $buffers]
 }
+
+# The new buffers at the SRAMs, and the repair's, get their diodes
+lassign [macro_diodes antenna_${prefix}_$mode] input_diodes gate_diodes
 set added 0
 set resized 0
 set moving {}
@@ -189,7 +193,7 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
-puts "setup and hold repair: $added cells added (SRAM buffers included), $resized resized, $removed removed"
+puts "setup and hold repair: $added cells added (SRAM buffers and diodes included), $resized resized, $removed removed"
 
 # Only new and resized cells move: every other cell is held while the rows are legalised
 set held {}
@@ -239,7 +243,8 @@ puts $out "SRAM input nets over $threshold ns buffered at their driver: $count"
 foreach line $lines {
   puts $out "  $line"
 }
-puts $out "setup and hold repair: $added cells added (SRAM buffers included), $resized resized, $removed removed"
+puts $out "setup and hold repair: $added cells added (SRAM buffers and diodes included), $resized resized, $removed removed"
+puts $out "antenna diodes added: $input_diodes at SRAM inputs, $gate_diodes at gates that SRAM outputs drive"
 puts $out "nets routed again $rerouted"
 puts $out "router violations [drt::detailed_route_num_drvs]"
 puts $out "antenna nets $antenna_nets"

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/eco.tcl
 source flow/fill.tcl
+source flow/diodes.tcl
 load_stage $build/6_final.odb 1 1
 set_thread_count 8
 set_dont_use $dont_use_cells
@@ -351,6 +352,9 @@ repair_electrical
 repair_hold $::env(FINAL_HOLD_MARGIN)
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -max_passes 200
 buffer_sram_inputs 0.45
+
+# The new buffers at the SRAM pins, and the repair's, get their diodes
+macro_diodes antenna_eco
 
 # Legal rows and the incremental route
 global_connect

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/eco.tcl
 source flow/fill.tcl
+source flow/diodes.tcl
 load_stage $build/5_route.odb 1 1
 # The stage runs alone, so its router takes the whole allowance of 8 threads
 set_thread_count 8
@@ -88,6 +89,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 split_clock_fanout 8
+# The repair's buffers at the SRAMs get their diodes
+macro_diodes antenna_final
 detailed_placement
 check_placement -verbose
 set after [net_shapes]

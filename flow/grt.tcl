@@ -4,45 +4,11 @@ load_stage $build/4_cts.odb 1 1
 set_dont_use $dont_use_cells
 
 # Antenna diodes
-# The kit's rule lets a driver's diffusion protect a gate, and by that reading every net passes. Read strictly,
-# only a diode protects, and gates inside the SRAMs then came close to the ratio of 200 or over it. Every SRAM
-# input that logic drives gets a diode beside its pin. So does every input port, whose wire the chip routes.
+# Every SRAM input that logic drives and every gate that an SRAM output drives gets a diode beside it
+# (flow/diodes.tcl), and so does every input port, whose wire the chip routes.
+source flow/diodes.tcl
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-proc add_diode {name net x y} {
-  global block core diode_master
-  set diode [odb::dbInst_create $block $diode_master $name]
-  [$diode findITerm A] connect $net
-  $diode setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
-  $diode setPlacementStatus PLACED
-}
-
-set sram_diodes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [string match *CLK [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [[[$other getInst] getMaster] getName]
-      }
-    }
-    if {[string match sg13g2_tie* $driver]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    add_diode antenna_sram_$sram_diodes $net $x $y
-    incr sram_diodes
-  }
-}
+lassign [macro_diodes antenna_sram] sram_diodes gate_diodes
 
 set port_diodes 0
 foreach bterm [$block getBTerms] {
@@ -56,7 +22,7 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 global_connect
-puts "antenna diodes: $sram_diodes at SRAM inputs, $port_diodes at input ports"
+puts "antenna diodes: $sram_diodes at SRAM inputs, $gate_diodes at gates that SRAM outputs drive, $port_diodes at input ports"
 step_done antenna_diodes
 
 # Global route
@@ -127,6 +93,8 @@ if {[llength $chains]} {
 }
 repair_hold $::env(HOLD_MARGIN)
 global_route -start_incremental
+# The repairs' buffers at the SRAMs get their diodes
+macro_diodes antenna_grt
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 step_done repair_timing

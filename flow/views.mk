@@ -145,7 +145,8 @@ power-sources: $(POWER_ODB)
 	  --out signoff/desman_rtsa.power.toml
 	signoff validate signoff/desman_rtsa.toml
 
-# The whole sign-off run, the project's own netlist simulations and the layout figures on the final layout.
+# The whole sign-off run, the project's own netlist simulations, the layout figures and the stricter antenna
+# probe on the final layout.
 # Every step runs, and the target fails if any of them failed. The drop's layout starts from the base's grid
 # database, so it is built beside the base's layout, sign-off run and simulations (its log in the views' log
 # folder); the drop's own step then builds whatever of it is missing, or fails where it failed, and signs it
@@ -177,6 +178,7 @@ signoff:
 	if $(MAKE) --no-print-directory $(BUILD)/6_final.gds $(SIM_ODB); then \
 	  step signoff signoff run signoff/desman_rtsa.toml $(KIT_VARS) -j 8 --out $(SIGNOFF_OUT); \
 	  $(foreach name,$(SIM_STEPS),step $(name) $(STEP_$(name));) \
+	  step antenna_probe python3 scripts/antenna_probe.py $(BUILD)/6_final.gds --out $(SIMS)/antenna_probe; \
 	else echo "base layout failed"; failed=$$((failed + 1)); fi; \
 	wait $$drop_flow || echo "drop layout failed (log $(VIEW_LOG)/drop_flow.log)"; \
 	step drop $(MAKE) --no-print-directory drop-signoff; \
@@ -189,7 +191,8 @@ sims: $(SIM_ODB)
 	test $$failed -eq 0
 
 # Stricter antenna reading of each revision's final GDS, in which only diffusion that the metal up to each layer
-# joins protects a gate (about 16 minutes a revision, so outside make signoff; make -j2 runs both side by side)
+# joins protects a gate (about 16 minutes a revision; make signoff runs it on both, and make -j2 antenna-probe runs
+# both side by side)
 PROBE := build/probe
 .PHONY: antenna-probe
 antenna-probe: $(REVISION:%=antenna-probe-%)

@@ -1,0 +1,116 @@
+# Antenna diodes at the SRAMs, shared by global routing, the final stage and the ECOs
+#
+# The kit's rule lets a driver's diffusion protect a gate, and by that reading every net passes. Read strictly, a
+# driver or a diode protects a gate only from the metal layer that joins it on. An SRAM input leads to gates inside
+# the SRAM over its own wire, which takes up to 41% of the ratio of 200, and an SRAM output's driver joins its pin
+# through the SRAM's metal. The router's antenna check sees neither the metal nor the gates inside the SRAM, so it
+# leaves such nets alone. Every SRAM input that logic drives therefore gets a diode beside its pin, and every gate
+# that an SRAM output drives gets one beside its input.
+#
+# A repair that buffers such a net keeps the diode on the net before the buffer, so the pin's new net has none (the
+# stricter probe found 243 on Metal4 at a counts SRAM's A_BIST_ADDR[4], behind a repair buffer). The pass therefore
+# runs again after each stage that edits the netlist, before its legalization and incremental route, and adds a
+# diode wherever a pin's or a gate's net has none within diode_reach of it. The reach covers the legalization's
+# move of a diode from its pin (61.2 um at most when the diodes were first placed).
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_reach 80.0
+
+# A diode on net, placed at x y (DBU) within the core, for the legalization to move to a free site
+proc add_diode {name net x y} {
+  global diode_master
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set diode [odb::dbInst_create $block $diode_master $name]
+  if {$diode eq "NULL"} {
+    error "antenna diodes: instance $name exists"
+  }
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  $diode setPlacementStatus PLACED
+}
+
+# Places (DBU) of the diodes on net
+proc net_diodes {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend places [[$iterm getInst] getLocation]
+    }
+  }
+  return $places
+}
+
+# 1 if net carries a diode within diode_reach of x y (DBU)
+proc diode_near {net x y} {
+  global diode_reach
+  set reach [expr {$diode_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach place [net_diodes $net] {
+    lassign $place dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# 1 if a tie cell drives net: such a net runs a few microns from its tie cell, which sits at the pin
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Diodes where an SRAM input or a gate that an SRAM output drives has none within reach, named prefix_N. Clock pins
+# are left alone (the tree's buffers drive them). Returns the counts of diodes at SRAM inputs and at gates.
+proc macro_diodes {prefix} {
+  set block [ord::get_db_block]
+  set inputs 0
+  set gates 0
+  set number 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        if {[tie_driven $net]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {![diode_near $net $x $y]} {
+          while {[$block findInst ${prefix}_$number] ne "NULL"} {
+            incr number
+          }
+          add_diode ${prefix}_$number $net $x $y
+          incr inputs
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+            continue
+          }
+          lassign [$load getAvgXY] found x y
+          if {![diode_near $net $x $y]} {
+            while {[$block findInst ${prefix}_$number] ne "NULL"} {
+              incr number
+            }
+            add_diode ${prefix}_$number $net $x $y
+            incr gates
+          }
+        }
+      }
+    }
+  }
+  puts "antenna diodes ($prefix): $inputs at SRAM inputs, $gates at gates that SRAM outputs drive"
+  return [list $inputs $gates]
+}
