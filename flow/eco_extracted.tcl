@@ -23,7 +23,6 @@
 # ECO_PREFIX starts the names of its buffers, nets and reports.
 source flow/setup.tcl
 source flow/fill.tcl
-source flow/diodes.tcl
 set from $::env(ECO_FROM)
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 set prefix $::env(ECO_PREFIX)
@@ -34,6 +33,8 @@ set_thread_count 8
 # drop4's outputs 0.2 ns of hold miss that the final timing does not show.
 read_timing
 read_db $from/6_final.odb
+# The diode pass finds its master in the database, so it is read after it
+source flow/diodes.tcl
 set_dont_use $dont_use_cells
 set_parasitics
 foreach corner {slow fast} {

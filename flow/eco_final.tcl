@@ -2,8 +2,9 @@
 source flow/setup.tcl
 source flow/eco.tcl
 source flow/fill.tcl
-source flow/diodes.tcl
 load_stage $build/6_final.odb 1 1
+# The diode pass finds its master in the database, so it is read after it
+source flow/diodes.tcl
 set_thread_count 8
 set_dont_use $dont_use_cells
 foreach corner {slow fast} {

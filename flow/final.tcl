@@ -2,8 +2,9 @@
 source flow/setup.tcl
 source flow/eco.tcl
 source flow/fill.tcl
-source flow/diodes.tcl
 load_stage $build/5_route.odb 1 1
+# The diode pass finds its master in the database, so it is read after it
+source flow/diodes.tcl
 # The stage runs alone, so its router takes the whole allowance of 8 threads
 set_thread_count 8
 set_dont_use $dont_use_cells
