@@ -4,21 +4,25 @@
 # driver or a diode protects a gate only from the metal layer that joins it on. An SRAM input leads to gates inside
 # the SRAM over its own wire, which takes up to 41% of the ratio of 200, and an SRAM output's driver joins its pin
 # through the SRAM's metal. The router's antenna check sees neither the metal nor the gates inside the SRAM, so it
-# leaves such nets alone. Every SRAM input that logic drives therefore gets a diode beside its pin, and every gate
-# that an SRAM output drives gets one beside its input.
+# leaves such nets alone. Every SRAM input therefore gets a diode beside its pin, and every gate that an SRAM output
+# drives gets one beside its input. Tied inputs are no exception: a tie cell drives up to eight SRAM pins, in up to
+# four SRAMs and at times from one bank to the next, and the tie net of a counts SRAM's A_BIST_ADDR[4] reached 242
+# on Metal4 in the stricter reading of rel15a's base. Pins of one net within diode_reach of each other share a diode.
 #
-# A repair that buffers such a net keeps the diode on the net before the buffer, so the pin's new net has none (the
-# stricter probe found 243 on Metal4 at a counts SRAM's A_BIST_ADDR[4], behind a repair buffer). The pass therefore
-# runs again after each stage that edits the netlist, before its legalization and incremental route, and adds a
-# diode wherever a pin's or a gate's net has none within diode_reach of it. The reach covers the legalization's
-# move of a diode from its pin (61.2 um at most when the diodes were first placed).
+# A repair that buffers such a net keeps the diode on the net before the buffer, so the pin's new net has none (71
+# SRAM inputs after the repairs of global routing in rel15a's base). The pass therefore runs again after each stage
+# that edits the netlist, before its legalization and incremental route, and adds a diode wherever a pin's or a
+# gate's net has none within diode_reach of it. The reach covers the legalization's move of a diode from its pin
+# (61.2 um at most when the diodes were first placed).
 
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_reach 80.0
 
 # A diode on net, placed at x y (DBU) within the core, for the legalization to move to a free site
 proc add_diode {name net x y} {
-  global diode_master
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {$diode_master eq "NULL"} {
+    error "antenna diodes: no sg13g2_antennanp in the database's libraries"
+  }
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set diode [odb::dbInst_create $block $diode_master $name]
@@ -55,16 +59,6 @@ proc diode_near {net x y} {
   return 0
 }
 
-# 1 if a tie cell drives net: such a net runs a few microns from its tie cell, which sits at the pin
-proc tie_driven {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Diodes where an SRAM input or a gate that an SRAM output drives has none within reach, named prefix_N. Clock pins
 # are left alone (the tree's buffers drive them). Returns the counts of diodes at SRAM inputs and at gates.
 proc macro_diodes {prefix} {
@@ -82,9 +76,6 @@ proc macro_diodes {prefix} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        if {[tie_driven $net]} {
-          continue
-        }
         lassign [$iterm getAvgXY] found x y
         if {![diode_near $net $x $y]} {
           while {[$block findInst ${prefix}_$number] ne "NULL"} {

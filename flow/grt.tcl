@@ -4,7 +4,7 @@ load_stage $build/4_cts.odb 1 1
 set_dont_use $dont_use_cells
 
 # Antenna diodes
-# Every SRAM input that logic drives and every gate that an SRAM output drives gets a diode beside it
+# Every SRAM input, tied ones too, and every gate that an SRAM output drives gets a diode beside it
 # (flow/diodes.tcl), and so does every input port, whose wire the chip routes.
 source flow/diodes.tcl
 set block [ord::get_db_block]
