@@ -100,3 +100,6 @@ run did not reach that stage.
    89, rel14b, "make drop-layout at f32d5b2 in rel14a's build folder (1 h 58 min), then the drop's record run (flow's timing after the drop's ECO)", +0.078, 0.000, +0.061, 0, 0, "1,019,992", "Core reset at a clock edge and release run rel14"
    90, rel14c, "make signoff at 04c616e in rel14a's build folder, every stage current (1 h 26 min): SIGNOFF PASS base, own scripts pass; figures of the base", +0.298, 0.000, +0.060, 0, 0, "934,581", "Core reset at a clock edge and release run rel14"
    91, rel14c-drop, "the drop of rel14c: SIGNOFF PASS drop, own scripts, floorplan comparison with spares and floorplan checks (71.5%) pass", +0.078, 0.000, +0.061, 0, 0, "1,019,992", "Core reset at a clock edge and release run rel14"
+   92, rel15a, "make signoff at fefc271, layouts built by make from an empty build folder with diodes after every repair: SIGNOFF PASS base, own scripts pass but the stricter antenna probe (50 markers, up to 242.2 at tied SRAM inputs); stopped before the drop's sign-off", +0.341, 0.000, +0.067, 0, 0, "939,350", "Antenna diodes after every repair and on tied SRAM inputs"
+   93, rel15a-drop, "the drop of rel15a, laid out (flow's final timing: setup +0.167 ns, hold +0.060 ns fast); no sign-off run; the probe by hand marks one standard cell (200.2)", +0.167, 0.000, +0.060, 0, 0, "1,024,261", "Antenna diodes after every repair and on tied SRAM inputs"
+   94, trial-tie, "by hand: flow/eco_extracted.tcl with diodes on tied SRAM inputs on a copy of rel15a's base (574 diodes, 483 nets routed again, 0 violations); the probe marks no SRAM gate, 8 markers at one standard cell (200.5)", -, -, -, -, 0, "942,474", "Antenna diodes after every repair and on tied SRAM inputs"

@@ -15,6 +15,32 @@ The routed base revision in the frozen outline (run rel14a, signed off in rel14c
 straps, the main region in the north, the capture buffers in the south-west, and the persistence banks and FFT
 delays in the south-east. The drop's layout (rel14b) is `runs/layout-drop-rel14.png`.
 
+## Antenna diodes after release 1.4
+
+The stricter antenna reading, in which a driver or a diode protects a gate only from the metal layer that joins it,
+finds gates inside the counts SRAMs over the ratio of 200 in release 1.4's base, up to 243 on Metal4 at persistence
+bank 1's `A_BIST_ADDR[4]`. Sign-off's antenna check and the kit's own reading pass them, because both count a
+driver that only a higher metal joins. This is not mended yet, and no layout of the current flow has been made.
+
+- Repairs after global routing put buffers in front of SRAM inputs, and the diode stayed on the net before the
+  buffer. `flow/diodes.tcl` now runs after each stage that edits the netlist and adds a diode wherever an SRAM
+  input, or a gate that an SRAM output drives, has none on its net within 80 um (fefc271).
+- Tied SRAM inputs had no diode. A tie cell drives up to eight SRAM pins, in up to four SRAMs and at times from one
+  bank to the next, and every marker inside an SRAM that run rel15a left lies beside such a net's pins (bank 1's
+  `A_BIST_ADDR[4]` among them). Tied inputs now get diodes too (f737d40, 574 more diodes on rel15a's base).
+- `make signoff` and `make drop-signoff` run the probe (`scripts/antenna_probe.py`) on each final GDS, and its
+  miss stands in `signoff/pending` as `antenna_probe`.
+
+Run rel15a is `make signoff` at fefc271 (the first change alone), with the layouts built by `make` at the same
+scripts in the same build folder. The base gives `SIGNOFF PASS desman_rtsa-base` (30 checks, setup +0.341 ns, hold
++0.067 ns), and the probe still finds 50 markers, up to 242.2 at (1120.01, 293.2), the same gate as before. The run
+was stopped before the drop's sign-off, and the probe on rel15a's drop GDS, run by hand, marks one standard cell at
+200.2 and no SRAM gate. The tied-input change was tried by hand as an ECO on a copy of rel15a's final base
+database (trial-tie): every marker inside an SRAM is gone, and 8 markers remain at one standard cell in the main
+region (200.5), whose nets the router's check passes. The new diodes raise the drop's cell area to 1,024,261 um2
+in rel15a (56.2%, flow's figure), and the tied inputs will add about 3,100 um2. No layout of f737d40 has been built. Release 1.4 below
+remains the signed-off release (record "Antenna diodes after every repair and on tied SRAM inputs").
+
 ## Release 1.4
 
 This is version 1.4. Release 1.4 mends the core reset and the CI floorplan check, and corrects the documents in the
@@ -117,10 +143,10 @@ What is open: the rows of `signoff/pending` (none), then the items that have no 
   margin of 0.2 ns that release 1.3 aimed at is not.
 - The base's clock power rose from 20.05 to 20.97 mW and its skew over all registers from 0.864 to 1.011 ns with
   the new netlist's tree (port registers 0.255 ns, within 0.5 ns). The tree was not traced further.
-- The stricter antenna probe (`make antenna-probe`, outside `make signoff`) finds no gate over the ratio of 200 in
-  the drop's GDS, and 51 markers in the base's, up to 241.9 at (1120.01, 293.2), the place inside persistence bank 1
-  that release 1.3 showed at 202.0, and 208.5 at (1905.65, 293.2). The scripted diodes still do not follow the final
-  stage's ECO buffers at SRAM inputs. Sign-off's antenna check and the kit's own reading pass every gate.
+- The stricter antenna probe finds 51 markers in release 1.4's base GDS, up to 241.9 at (1120.01, 293.2) inside
+  persistence bank 1, and none in the drop's. The flow's answer (above, "Antenna diodes after release 1.4") has no
+  layout run yet, and its trial still leaves one standard cell at 200.5 (`signoff/pending`, `antenna_probe`).
+  Sign-off's antenna check and the kit's own reading pass every gate.
 - The scan balance of one flop holds for this placement (886 to 887 flops in the base, 976 to 977 in the drop), but
   `flow/scan.tcl` keeps a synchronizer's two stages together, so a split that falls between them can give two
   flops of difference, which the CI check would then fail.
@@ -190,7 +216,7 @@ the spare cells by group and kind with their distance from the registers.
 | `flow/check_floorplan.tcl` (CI) | utilization, outline, macros, orientation, halos, pin sides, routing layers, density by bin, and the eight scan chains traced from port to port | `make check-faults`: one planted fault for each (`seven_chains`, `unstitched` and `lockup` for the chains) |
 | `scripts/compare_floorplans.tcl` | outline, rows, every pin, every macro and every spare cell (place and ties) of two databases | a copy with one macro moved one site, a copy with one pin moved one track, a copy with one spare flop moved one site (`FLOORPLAN_FAULT`) |
 | `scripts/spare_report.tcl` | spare cells present, `FIRM`, dont_touch on all but the flops, every input driven and every supply pin on its net | `SPARE_FAULT=open` (a spare input disconnected), `SPARE_FAULT=placed` (a spare cell `PLACED`), a database without spares |
-| `scripts/antenna_probe.py` (`make antenna-probe`) | the kit's antenna deck with diffusion counted only where the metal up to each layer joins it; any marker fails (outside `make signoff`, about 20 minutes a revision) | release 1.2's base GDS (26 markers, highest 240.8); a run that left no report (exit code 0 from the deck) |
+| `scripts/antenna_probe.py` (`make antenna-probe`) | the kit's antenna deck with diffusion counted only where the metal up to each layer joins it; any marker fails (in `make signoff` for both revisions, about 20 minutes a revision) | release 1.2's base GDS (26 markers, highest 240.8); a run that left no report (exit code 0 from the deck) |
 | `flow/check_views.py` | every hand-off view read back with the tools alone, the models' arcs and the hand-off SDC against the block's own timing, the LEF's antenna figures against the database | `make views-faults` (a truncated Liberty, a missing SPEF, an input pin without its antenna figures) |
 
 ## Layout of the repository
