@@ -73,8 +73,10 @@ hand on a copy of rel15a's final base database (trial-tie). It added the 574 dio
 
 Every marker inside an SRAM is gone, and only the standard cell is left: ``u_fft.u_clock_gate.u_cell_clone_802``
 (``sg13g2_slgcp_1``), whose inputs are ordinary logic and clock nets driven by standard cells. The router's check
-passes its nets (0 antenna nets), so its repair never runs. A diode on such a net, or an antenna repair with a
-margin after detailed routing, is the next step; neither was tried.
+passes its nets (0 antenna nets), so its repair never runs. ``repair_antennas`` with a margin of 10%, run by hand
+on trial-tie's database after a new global route (trial-margin, stopped after the repair), found 0 violations on
+those global routes. A repair on the detailed routes with a margin, or a diode beside such a gate, is the next
+step, and neither was tried.
 
 No layout of the flow with this change has been built, so it has no sign-off run. The next run is ``make signoff``
 from an empty build folder.
