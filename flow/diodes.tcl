@@ -105,3 +105,57 @@ proc macro_diodes {prefix} {
   puts "antenna diodes ($prefix): $inputs at SRAM inputs, $gates at gates that SRAM outputs drive"
   return [list $inputs $gates]
 }
+
+# Gate pins that the router's own antenna reading puts within margin of a cumulative limit, as a list of pin name,
+# ratio and dbITerm. The stricter reading counts a little more metal at a standard cell's input than the router
+# does, and such a net never reaches the router's repair: in rel15a a clock gate's GATE input read 199.3 on Metal4
+# in the router's check and 200.5 in the stricter one, and in the drop a nand3_1's C input 199.6 against 200.2.
+# The report (every net's ratios, over 150 MB) is read and removed.
+proc marginal_pins {report margin} {
+  check_antennas -verbose -report_file $report
+  set block [ord::get_db_block]
+  set ratios {}
+  set pin ""
+  set ratio 0
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      incr count
+      continue
+    }
+    regexp {^\s*Cumulative area ratio:\s*(\S+)} $line -> ratio
+    if {![regexp {^\s*Required ratio:\s*(\S+) \(Cumulative area\)} $line -> limit]} {
+      continue
+    }
+    if {$limit > 0 && $ratio >= $margin * $limit && (![dict exists $ratios $pin] || $ratio > [dict get $ratios $pin])} {
+      dict set ratios $pin $ratio
+    }
+  }
+  close $handle
+  file delete $report
+  if {!$count} {
+    error "antenna margin: no pin found in the router's antenna report"
+  }
+
+  set pins {}
+  dict for {pin ratio} $ratios {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set term [string range $pin [expr {$split + 1}] end]
+    if {$inst eq "NULL"} {
+      error "antenna margin: no instance for pin $pin"
+    }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm [string map {\\ {}} $term]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "antenna margin: no connected pin $pin"
+    }
+    puts [format "antenna margin: %s at %.2f" $pin $ratio]
+    lappend pins [list $pin $ratio $iterm]
+  }
+  puts "antenna margin: $count pins read, [llength $pins] within [expr {round((1 - $margin) * 100)}]% of their limit"
+  return $pins
+}

@@ -230,6 +230,51 @@ while {[check_antennas] && $round < 2} {
   detailed_route -output_drc $reports/6_${prefix}_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }
+
+# Gates within 10% of a cumulative limit by the router's reading get a diode beside them, in up to three rounds.
+# The shift pass is the last edit of either revision, so the check runs there alone.
+set margin_diodes 0
+set margin_left unchecked
+for {set round 0} {$mode eq "shift"} {incr round} {
+  set pins [marginal_pins $reports/6_${prefix}_${mode}_ratios.txt 0.9]
+  set margin_left [llength $pins]
+  if {!$margin_left || $round == 3} {
+    break
+  }
+  global_route -start_incremental
+  set diodes {}
+  set number 0
+  foreach entry $pins {
+    set iterm [lindex $entry 2]
+    while {[$block findInst antenna_margin_${prefix}_${mode}_$number] ne "NULL"} {
+      incr number
+    }
+    lassign [$iterm getAvgXY] found x y
+    add_diode antenna_margin_${prefix}_${mode}_$number [$iterm getNet] $x $y
+    lappend diodes antenna_margin_${prefix}_${mode}_$number
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $diodes && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name $diodes {
+    set wire [[[[$block findInst $name] findITerm A] getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_${prefix}_${mode}_drc.rpt -droute_end_iter 64 -verbose 1
+  incr margin_diodes [llength $diodes]
+}
 set antenna_nets [check_antennas -report_file $reports/6_${prefix}_${mode}_antennas.txt]
 step_done $prefix
 
@@ -248,6 +293,7 @@ puts $out "setup and hold repair: $added cells added (SRAM buffers and diodes in
 puts $out "antenna diodes added: $input_diodes at SRAM inputs, $gate_diodes at gates that SRAM outputs drive"
 puts $out "nets routed again $rerouted"
 puts $out "router violations [drt::detailed_route_num_drvs]"
+puts $out "antenna diodes at gates within 10% of a limit: $margin_diodes, such gates left $margin_left"
 puts $out "antenna nets $antenna_nets"
 close $out
 report_plan_utilization $reports/6_final_util.txt
