@@ -75,11 +75,33 @@ Every marker inside an SRAM is gone, and only the standard cell is left: ``u_fft
 (``sg13g2_slgcp_1``), whose inputs are ordinary logic and clock nets driven by standard cells. The router's check
 passes its nets (0 antenna nets), so its repair never runs. ``repair_antennas`` with a margin of 10%, run by hand
 on trial-tie's database after a new global route (trial-margin, stopped after the repair), found 0 violations on
-those global routes. A repair on the detailed routes with a margin, or a diode beside such a gate, is the next
-step, and neither was tried.
+those global routes.
 
-No layout of the flow with this change has been built, so it has no sign-off run. The next run is ``make signoff``
-from an empty build folder.
+Gates near the limit
+--------------------
+
+The router's check reads the clock gate's ``GATE`` input at 199.26 on Metal4, and the drop's ``_50211_/C`` at
+199.64 on Metal3 (``check_antennas -verbose`` on rel15a's drop), where the probe reads 200.5 and 200.2. The stricter
+reading counts slightly more metal at a standard cell's input, about 0.6% here, so a net a hair under the limit in
+the router's eyes can be over it in the probe's.
+
+The shift pass of ``flow/eco_extracted.tcl``, the last edit of either revision, now reads every gate's cumulative
+ratio from ``check_antennas -verbose`` after its antenna repair, puts a diode beside each gate at 90% of its limit
+or more, legalizes the diodes with every other cell held, and routes their nets again (a60bad1). It repeats until
+no such gate is left, at most three rounds, and its report gives the count left. Run by hand in shift mode on a
+copy of trial-tie's database (trial-margin2)::
+
+    antenna margin: 130351 pins read, 32 within 10% of their limit
+    antenna margin: u_burst.gen_result\[15\].u_gate.u_cell_clone_34/GATE at 212.39
+    antenna margin: 130351 pins read, 1 within 10% of their limit
+    antenna margin: 130351 pins read, 0 within 10% of their limit
+    antenna diodes at gates within 10% of a limit: 33, such gates left 0
+    PASS probe: no gate over the limits
+
+The second round's gate was over the limit by the router's own reading, after the first round's new routes on its
+net, and the loop gave it a diode as well. The trial's last lines (after the database, DEF and netlist were
+written) failed, because ``eco_extracted.tcl`` was edited while it ran; GDS and probe were run by hand on the
+database it wrote. No timing was read on the trial.
 
 Not run
 -------

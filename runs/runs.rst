@@ -103,3 +103,4 @@ run did not reach that stage.
    92, rel15a, "make signoff at fefc271, layouts built by make from an empty build folder with diodes after every repair: SIGNOFF PASS base, own scripts pass but the stricter antenna probe (50 markers, up to 242.2 at tied SRAM inputs); stopped before the drop's sign-off", +0.341, 0.000, +0.067, 0, 0, "939,350", "Antenna diodes after every repair and on tied SRAM inputs"
    93, rel15a-drop, "the drop of rel15a, laid out (flow's final timing: setup +0.167 ns, hold +0.060 ns fast); no sign-off run; the probe by hand marks one standard cell (200.2)", +0.167, 0.000, +0.060, 0, 0, "1,024,261", "Antenna diodes after every repair and on tied SRAM inputs"
    94, trial-tie, "by hand: flow/eco_extracted.tcl with diodes on tied SRAM inputs on a copy of rel15a's base (574 diodes, 483 nets routed again, 0 violations); the probe marks no SRAM gate, 8 markers at one standard cell (200.5)", -, -, -, -, 0, "942,474", "Antenna diodes after every repair and on tied SRAM inputs"
+   95, trial-margin2, "by hand: the shift pass of flow/eco_extracted.tcl with diodes at gates within 10% of an antenna limit, on a copy of trial-tie's database (33 diodes in two rounds, 0 router violations, 0 antenna nets); the probe passes", -, -, -, -, 0, "942,719", "Antenna diodes after every repair and on tied SRAM inputs"

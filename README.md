@@ -20,7 +20,8 @@ delays in the south-east. The drop's layout (rel14b) is `runs/layout-drop-rel14.
 The stricter antenna reading, in which a driver or a diode protects a gate only from the metal layer that joins it,
 finds gates inside the counts SRAMs over the ratio of 200 in release 1.4's base, up to 243 on Metal4 at persistence
 bank 1's `A_BIST_ADDR[4]`. Sign-off's antenna check and the kit's own reading pass them, because both count a
-driver that only a higher metal joins. This is not mended yet, and no layout of the current flow has been made.
+driver that only a higher metal joins. The flow now places diodes for this reading, but no layout of the current
+flow has a sign-off run yet.
 
 - Repairs after global routing put buffers in front of SRAM inputs, and the diode stayed on the net before the
   buffer. `flow/diodes.tcl` now runs after each stage that edits the netlist and adds a diode wherever an SRAM
@@ -28,6 +29,9 @@ driver that only a higher metal joins. This is not mended yet, and no layout of 
 - Tied SRAM inputs had no diode. A tie cell drives up to eight SRAM pins, in up to four SRAMs and at times from one
   bank to the next, and every marker inside an SRAM that run rel15a left lies beside such a net's pins (bank 1's
   `A_BIST_ADDR[4]` among them). Tied inputs now get diodes too (f737d40, 574 more diodes on rel15a's base).
+- A standard-cell gate a hair under the limit in the router's reading can be over it in the stricter one (a clock
+  gate at 199.3 against 200.5, a nand3 at 199.6 against 200.2). The last ECO pass now puts a diode beside every gate
+  at 90% of its limit or more by the router's reading and routes its net again, until none is left (a60bad1).
 - `make signoff` and `make drop-signoff` run the probe (`scripts/antenna_probe.py`) on each final GDS, and its
   miss stands in `signoff/pending` as `antenna_probe`.
 
@@ -35,11 +39,12 @@ Run rel15a is `make signoff` at fefc271 (the first change alone), with the layou
 scripts in the same build folder. The base gives `SIGNOFF PASS desman_rtsa-base` (30 checks, setup +0.341 ns, hold
 +0.067 ns), and the probe still finds 50 markers, up to 242.2 at (1120.01, 293.2), the same gate as before. The run
 was stopped before the drop's sign-off, and the probe on rel15a's drop GDS, run by hand, marks one standard cell at
-200.2 and no SRAM gate. The tied-input change was tried by hand as an ECO on a copy of rel15a's final base
-database (trial-tie): every marker inside an SRAM is gone, and 8 markers remain at one standard cell in the main
-region (200.5), whose nets the router's check passes. The new diodes raise the drop's cell area to 1,024,261 um2
-in rel15a (56.2%, flow's figure), and the tied inputs will add about 3,100 um2. No layout of f737d40 has been built. Release 1.4 below
-remains the signed-off release (record "Antenna diodes after every repair and on tied SRAM inputs").
+200.2 and no SRAM gate. The two later changes were tried by hand as ECOs on a copy of rel15a's final base database.
+With the tied inputs (trial-tie) every marker inside an SRAM is gone and one standard cell is left at 200.5. The
+margin pass on that database (trial-margin2) added 33 diodes in two rounds, and the probe then passes. The new
+diodes raise the drop's cell area to 1,024,261 um2 in rel15a (56.2%, flow's figure), and the tied inputs will add
+about 3,100 um2. Release 1.4 below remains the signed-off release (record "Antenna diodes after every repair and on
+tied SRAM inputs").
 
 ## Release 1.4
 
@@ -145,7 +150,7 @@ What is open: the rows of `signoff/pending` (none), then the items that have no 
   the new netlist's tree (port registers 0.255 ns, within 0.5 ns). The tree was not traced further.
 - The stricter antenna probe finds 51 markers in release 1.4's base GDS, up to 241.9 at (1120.01, 293.2) inside
   persistence bank 1, and none in the drop's. The flow's answer (above, "Antenna diodes after release 1.4") has no
-  layout run yet, and its trial still leaves one standard cell at 200.5 (`signoff/pending`, `antenna_probe`).
+  sign-off run yet, and its trials by hand end with the probe passing (`signoff/pending`, `antenna_probe`).
   Sign-off's antenna check and the kit's own reading pass every gate.
 - The scan balance of one flop holds for this placement (886 to 887 flops in the base, 976 to 977 in the drop), but
   `flow/scan.tcl` keeps a synchronizer's two stages together, so a split that falls between them can give two
