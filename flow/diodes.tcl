@@ -1,19 +1,17 @@
-# Antenna diodes at the SRAMs, shared by global routing, the final stage and the ECOs
+# Antenna diodes at the SRAMs and at gates near a limit, shared by global routing, the final stage and the ECOs
 #
-# The kit's rule lets a driver's diffusion protect a gate, and by that reading every net passes. Read strictly, a
-# driver or a diode protects a gate only from the metal layer that joins it on. An SRAM input leads to gates inside
-# the SRAM over its own wire, which takes up to 41% of the ratio of 200, and an SRAM output's driver joins its pin
-# through the SRAM's metal. The router's antenna check sees neither the metal nor the gates inside the SRAM, so it
-# leaves such nets alone. Every SRAM input therefore gets a diode beside its pin, and every gate that an SRAM output
-# drives gets one beside its input. Tied inputs are no exception: a tie cell drives up to eight SRAM pins, in up to
-# four SRAMs and at times from one bank to the next, and the tie net of a counts SRAM's A_BIST_ADDR[4] reached 242
-# on Metal4 in the stricter reading of rel15a's base. Pins of one net within diode_reach of each other share a diode.
+# The kit's rule lets a driver's diffusion protect a gate wherever it joins the net. We place diodes for the
+# stricter reading, in which a driver or a diode protects a gate only from the metal layer that joins it. An SRAM
+# input leads to gates inside the SRAM over its own wire, which takes up to 41% of the ratio of 200, and an SRAM
+# output's driver joins its pin through the SRAM's metal. The router's check sees neither, so every SRAM input gets
+# a diode beside its pin, and every gate that an SRAM output drives gets one beside its input. Tied inputs get them
+# too, because a tie cell drives up to eight SRAM pins in up to four SRAMs. Pins of one net within diode_reach of
+# each other share a diode.
 #
-# A repair that buffers such a net keeps the diode on the net before the buffer, so the pin's new net has none (71
-# SRAM inputs after the repairs of global routing in rel15a's base). The pass therefore runs again after each stage
-# that edits the netlist, before its legalization and incremental route, and adds a diode wherever a pin's or a
-# gate's net has none within diode_reach of it. The reach covers the legalization's move of a diode from its pin
-# (61.2 um at most when the diodes were first placed).
+# A repair that buffers such a net leaves the diode on the net before the buffer. The pass therefore runs again
+# after each stage that edits the netlist, before its legalization and incremental route, and adds a diode wherever
+# a pin's or a gate's net has none within diode_reach. The reach covers the legalizer's move of a diode from its
+# pin, about 60 um at most at this density.
 
 set diode_reach 80.0
 
@@ -107,10 +105,9 @@ proc macro_diodes {prefix} {
 }
 
 # Gate pins that the router's own antenna reading puts within margin of a cumulative limit, as a list of pin name,
-# ratio and dbITerm. The stricter reading counts a little more metal at a standard cell's input than the router
-# does, and such a net never reaches the router's repair: in rel15a a clock gate's GATE input read 199.3 on Metal4
-# in the router's check and 200.5 in the stricter one, and in the drop a nand3_1's C input 199.6 against 200.2.
-# The report (every net's ratios, over 150 MB) is read and removed.
+# ratio and dbITerm. The stricter reading counts slightly more metal at a standard cell's input than the router's
+# check does (under 1% on the gates compared), and the router never repairs a net under its limit. The report
+# holds every net's ratios (over 150 MB), so it is removed once read.
 proc marginal_pins {report margin} {
   check_antennas -verbose -report_file $report
   set block [ord::get_db_block]
