@@ -166,17 +166,19 @@ if {[llength $buffers] != $count} {
   error "ECO: [llength $buffers] new buffers found for $count nets"
 }
 
-# Setup with buffering, then hold. The SRAM buffers stay as placed.
-if {$count} {
-  set_dont_touch [get_cells $buffers]
-}
+# Setup with buffering, then hold. The SRAM buffers stay as placed through setup repair. repair_hold stops with
+# RSZ-3009 on a driver whose only load is a held cell, so they are released for it, and a hold cell it puts in
+# front of a buffer sits on the driver's short net.
 if {$mode eq "func"} {
+  if {$count} {
+    set_dont_touch [get_cells $buffers]
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+  if {$count} {
+    unset_dont_touch [get_cells $buffers]
+  }
 }
 repair_hold $hold_margin
-if {$count} {
-  unset_dont_touch [get_cells $buffers]
-}
 
 # The new buffers at the SRAMs, and the repair's, get their diodes
 lassign [macro_diodes antenna_${prefix}_$mode] input_diodes gate_diodes
