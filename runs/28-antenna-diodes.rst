@@ -103,8 +103,74 @@ net, and the loop gave it a diode as well. The trial's last lines (after the dat
 written) failed, because ``eco_extracted.tcl`` was edited while it ran; GDS and probe were run by hand on the
 database it wrote. No timing was read on the trial.
 
-Not run
--------
+Run rel15b
+----------
+
+Run rel15b is ``make signoff`` at a60bad1 (every change above) in a fresh clone with an empty build folder. The
+tied-input diodes bring the first pass to 1,301 SRAM inputs in the base (1,306 in the drop), and global routing
+took 109 minutes in the base against 50 in rel15a, nearly all of it in ``repair_design`` and ``repair_timing``.
+
+=====================================  ===============  ===============
+diodes added (rel15b)                  base             drop
+=====================================  ===============  ===============
+before the first global route          1,301 + 496      1,306 + 496
+after the global routing repairs       101 + 5          38 + 1
+final stage                            17               2
+final stage's ECO                      40 + 3           58 + 5
+ECO on the extracted database, func    1                2
+gates within 10% of a limit (shift)    20 + 3 + 0       27 + 1 + 0
+=====================================  ===============  ===============
+
+The last row counts the margin pass's rounds, the third of which found no gate left in either revision. The
+base's layout ended with 0 router violations and 0 antenna nets, and its flow timing gives +0.293 ns of setup at
+the slow corner and +0.050 ns of hold at the fast one, with 945,921 um2 of cells (51.9%).
+
+The drop's own ECO stopped in its func pass::
+
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin '_42871_/X'.
+    Error: eco_extracted.tcl, 176 RSZ-3009
+
+The ECO had put a ``buf_8`` beside ``_42871_``, the mux that drives bank 4's ``B_ADDR[7]`` (0.478 ns of slew), and
+held it with ``set_dont_touch`` through setup and hold repair. ``repair_hold`` then picked that driver for a hold
+cell, found no load it was allowed to touch, and stopped the script. rel15a's drop had no hold miss behind such a
+buffer. The buffers are now held through setup repair alone (2e9762e), and a hold cell in front of one sits on the
+driver's short net.
+
+``make drop-eco`` at 2e9762e then ran in a second clone on a copy of rel15b's drop flow folder (trial-hold). The
+drop's flow stages do not run the extracted ECO, so their result is the same at both commits. The ECO repaired hold
+to +0.060 ns with 35 hold cells and finished in 53 minutes. Flow timing: setup +0.050 ns at the slow corner, hold
++0.061 ns at the fast one, 1,027,168 um2 of cells (56.4%).
+
+The probe ran by hand on both GDS files as soon as they were written, beside make's own steps::
+
+    base (rel15b)       PASS probe: no gate over the limits
+    drop (trial-hold)   PASS probe: no gate over the limits
+    drop compare        pass | PASS floorplans identical: 192 pins, 16 macros, 608 spare cells
+    drop floorplan      pass | CHECK FLOORPLAN PASS
+
+The drop's sign-off run (groups finished by the landing)::
+
+    FAIL  electrical   17 of 19 items passed, 1243 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_persist.gen_bank[2].u_bank.u_counts.u_macro/A_DOUT[30] 67.22 fF (at most 64)
+            note: antenna diodes count as capacitance, and not as fanout
+
+Bank 2's ``A_DOUT[30]`` drives its gates and, since this work, a diode beside each, and the diodes' input
+capacitance takes it over the SRAM output's limit. The base's sign-off run passed the 26 groups it finished (slack,
+electrical, antenna, routing, LVS, IR among them). Both sign-off runs were stopped unfinished to land within the
+session, so no verdict line exists for either.
+The drop's sign-off run and own scripts ran as the commands of ``make drop-signoff``, by hand in the second clone,
+since ``make drop-signoff`` there would have laid out the drop's flow stages again for the changed script.
+
+Not run in rel15b
+-----------------
+
+The base's own scripts (scan shift, four-state, trigger latency, memory reset, layout figures) and the end of
+both sign-off runs (DRC and the record check among them), the drop's own scripts, ``make views``,
+``make views-faults`` and ``make area``. The capacitance miss at the drop's SRAM output has no fix yet: the diodes at
+gates that SRAM outputs drive would have to share one per net there, or the output buffered.
+
+Not run in rel15a
+-----------------
 
 rel15a was stopped during the base's probe step, before the drop's sign-off run and own scripts, to land within the
 session. The base's probe result above comes from the same GDS, run by hand. The probe, run by hand on the drop's
@@ -121,5 +187,5 @@ one, with 1,024,261 um2 of cells (56.2%, release 1.4: 1,019,992 um2, 56.0%). The
 about 3,100 um2 more, near 56.4% of the outline.
 
 ``make views``, ``make views-faults`` and ``make area`` were not run on rel15a.
-The picture of rel15a's routed base is ``runs/layout-rel15a.png``, written by ``flow/layout_image.py``.
-Excerpt of the run and the probes: ``runs/rel15a-antenna.txt``.
+The picture of rel15b's routed base is ``runs/layout-rel15b.png``, written by ``flow/layout_image.py``.
+Excerpts of the runs and the probes: ``runs/rel15a-antenna.txt`` (rel15a) and ``runs/rel15b-antenna.txt`` (rel15b, trial-hold).

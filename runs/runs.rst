@@ -104,3 +104,6 @@ run did not reach that stage.
    93, rel15a-drop, "the drop of rel15a, laid out (flow's final timing: setup +0.167 ns, hold +0.060 ns fast); no sign-off run; the probe by hand marks one standard cell (200.2)", +0.167, 0.000, +0.060, 0, 0, "1,024,261", "Antenna diodes after every repair and on tied SRAM inputs"
    94, trial-tie, "by hand: flow/eco_extracted.tcl with diodes on tied SRAM inputs on a copy of rel15a's base (574 diodes, 483 nets routed again, 0 violations); the probe marks no SRAM gate, 8 markers at one standard cell (200.5)", -, -, -, -, 0, "942,474", "Antenna diodes after every repair and on tied SRAM inputs"
    95, trial-margin2, "by hand: the shift pass of flow/eco_extracted.tcl with diodes at gates within 10% of an antenna limit, on a copy of trial-tie's database (33 diodes in two rounds, 0 router violations, 0 antenna nets); the probe passes", -, -, -, -, 0, "942,719", "Antenna diodes after every repair and on tied SRAM inputs"
+   96, rel15b, "make signoff at a60bad1 from an empty build folder, tied-input diodes and the margin pass (23 diodes, none left): base laid out, flow's final timing; the probe by hand on its GDS passes; base sign-off stopped unfinished with every finished group passing", +0.293, 0.000, +0.050, 0, 0, "945,921", "Antenna diodes after every repair and on tied SRAM inputs"
+   97, rel15b-drop, "the drop of rel15b: its ECO stopped in repair_hold (RSZ-3009) on a driver whose only load was a held SRAM buffer", -, -, -, 0, -, -, "Antenna diodes after every repair and on tied SRAM inputs"
+   98, trial-hold, "make drop-eco at 2e9762e (SRAM buffers held through setup repair only) on a copy of rel15b's drop flow folder: hold cells 35, margin pass 28 diodes; floorplan comparison and checks pass, the probe passes; sign-off fails electrical (bank 2 A_DOUT[30] 67.22 fF against 64 fF, diodes counted)", +0.050, 0.000, +0.061, 0, 0, "1,027,168", "Antenna diodes after every repair and on tied SRAM inputs"

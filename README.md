@@ -32,19 +32,20 @@ flow has a sign-off run yet.
 - A standard-cell gate a hair under the limit in the router's reading can be over it in the stricter one (a clock
   gate at 199.3 against 200.5, a nand3 at 199.6 against 200.2). The last ECO pass now puts a diode beside every gate
   at 90% of its limit or more by the router's reading and routes its net again, until none is left (a60bad1).
+- The ECO on the extracted database holds its SRAM buffers through setup repair only, since `repair_hold` stops
+  on a driver whose only load is a held cell (2e9762e).
 - `make signoff` and `make drop-signoff` run the probe (`scripts/antenna_probe.py`) on each final GDS, and its
   miss stands in `signoff/pending` as `antenna_probe`.
 
-Run rel15a is `make signoff` at fefc271 (the first change alone), with the layouts built by `make` at the same
-scripts in the same build folder. The base gives `SIGNOFF PASS desman_rtsa-base` (30 checks, setup +0.341 ns, hold
-+0.067 ns), and the probe still finds 50 markers, up to 242.2 at (1120.01, 293.2), the same gate as before. The run
-was stopped before the drop's sign-off, and the probe on rel15a's drop GDS, run by hand, marks one standard cell at
-200.2 and no SRAM gate. The two later changes were tried by hand as ECOs on a copy of rel15a's final base database.
-With the tied inputs (trial-tie) every marker inside an SRAM is gone and one standard cell is left at 200.5. The
-margin pass on that database (trial-margin2) added 33 diodes in two rounds, and the probe then passes. The new
-diodes raise the drop's cell area to 1,024,261 um2 in rel15a (56.2%, flow's figure), and the tied inputs will add
-about 3,100 um2. Release 1.4 below remains the signed-off release (record "Antenna diodes after every repair and on
-tied SRAM inputs").
+Run rel15b is `make signoff` at a60bad1, with every change above but the last, in a fresh clone with an empty
+build folder. The base was laid out with 0 router violations and 0 antenna nets, and the margin pass left no gate
+within 10% of a limit (flow's timing: setup +0.293 ns, hold +0.050 ns, 945,921 um2, 51.9%). The probe, run by hand on its GDS, passes. The base's sign-off run had passed every check group it had finished (26, DRC among those not finished) when this was written, and the run was stopped unfinished at the landing, so the base is not signed off. The drop's
+ECO stopped in `repair_hold` (RSZ-3009), because a driver's only load was an SRAM buffer that the ECO held with
+`set_dont_touch`. The buffers are now held through setup repair alone (2e9762e), and `make drop-eco` at 2e9762e on a
+copy of rel15b's drop flow folder (trial-hold) finished with setup +0.050 ns and hold +0.061 ns (1,027,168 um2,
+56.4%). The probe passes on its GDS, and the floorplan comparison and checks pass. The drop's sign-off run fails `electrical`: bank 2's counts SRAM output `A_DOUT[30]` drives 67.22 fF at the slow corner against its 64 fF, because sign-off counts the new antenna diodes as capacitance. It was stopped unfinished at the landing. Both layouts therefore come from two commits, and no single `make signoff` has run at 2e9762e.
+Release 1.4 below remains the signed-off release (record "Antenna diodes after every repair and on tied SRAM
+inputs").
 
 ## Release 1.4
 
@@ -140,7 +141,7 @@ The spares and diodes count in the utilization (standard cells), decap does not 
 Floorplan). Release 1.3 itself (run rel13b, at 39c098c) was not signed off, because its record check failed on
 figures that its changes had moved (records "Spare cells and antenna diodes" and "Decap fill after routing").
 
-What is open: the rows of `signoff/pending` (none), then the items that have no row there:
+What is open: the rows of `signoff/pending` (`antenna_probe`), then the items that have no row there:
 
 - The drop's setup slack at the slow corner is +0.078 ns (release 1.3: +0.219 ns). Its ECO repairs to 0.25 ns but
   stopped on the first twiddle multiplier's final adder (`u_fft.u_twiddle_0.upper_carry_re_reg[0]` to
