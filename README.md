@@ -141,7 +141,7 @@ The spares and diodes count in the utilization (standard cells), decap does not 
 Floorplan). Release 1.3 itself (run rel13b, at 39c098c) was not signed off, because its record check failed on
 figures that its changes had moved (records "Spare cells and antenna diodes" and "Decap fill after routing").
 
-What is open: the rows of `signoff/pending` (`antenna_probe`), then the items that have no row there:
+What is open: the rows of `signoff/pending` (`antenna_probe`, the drop's SRAM output capacitance), then the items that have no row there:
 
 - The drop's setup slack at the slow corner is +0.078 ns (release 1.3: +0.219 ns). Its ECO repairs to 0.25 ns but
   stopped on the first twiddle multiplier's final adder (`u_fft.u_twiddle_0.upper_carry_re_reg[0]` to
